@@ -17,20 +17,18 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Extraction in this session would drop the router's patches from the
-# database written at the end. The ECO reads the SPEF that finish.tcl wrote
-# from this same routed database, or extracts one in a child session.
-set spef build/pnr/final_slow.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $stage_input]} {
-  set spef build/pnr/reports/6_eco_input.spef
-  set child [open build/pnr/reports/6_eco_extract.tcl w]
-  puts $child "source flow/common.tcl"
-  puts $child "read_db $stage_input"
-  puts $child "define_process_corner -ext_model_index 0 X"
-  puts $child "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-  puts $child "write_spef $spef"
-  close $child
-  exec openroad -exit -no_init build/pnr/reports/6_eco_extract.tcl >@ stdout 2>@ stderr
-}
+# database written at the end, so a child session extracts the routed
+# database. (finish.tcl's SPEF is not reused: on a rerun it describes the
+# previous ECO's result, not this stage's input.)
+set spef build/pnr/reports/6_eco_input.spef
+set child [open build/pnr/reports/6_eco_extract.tcl w]
+puts $child "source flow/common.tcl"
+puts $child "read_db $stage_input"
+puts $child "define_process_corner -ext_model_index 0 X"
+puts $child "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $child "write_spef $spef"
+close $child
+exec openroad -exit -no_init build/pnr/reports/6_eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners { read_spef -corner $corner $spef }
 puts "eco.tcl: parasitics from $spef"
 
