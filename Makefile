@@ -160,13 +160,18 @@ route:  $(PNR)/5_route.odb
 eco:    $(PNR)/6_eco.odb
 finish: $(PNR)/final.odb
 
-.PHONY: cts route eco finish views rule_report clock_report grid_report signoff ci test check_floorplan model_test picture picture_routed
+.PHONY: cts route eco finish views rule_report clock_report clock_nets grid_report signoff ci test check_floorplan model_test picture picture_routed
 
 rule_report: $(PNR)/final.odb $(BUILD)/views/foraker_fec.lef
 	$(OPENROAD) flow/rule_report.tcl
 
 clock_report: $(PNR)/final.odb
 	$(OPENROAD) flow/clock_report.tcl
+
+# Arrival at each clock net's driver and sinks, with its routed layers
+clock_nets: $(PNR)/final.odb
+	$(OPENROAD) flow/clock_nets.tcl
+	python3 flow/clock_nets.py
 
 # Static drop estimate of the grid with the placed cells' power
 grid_report: $(PNR)/3_place.odb flow/grid_report.tcl
