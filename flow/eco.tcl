@@ -162,6 +162,15 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
 set_dont_use $delay_cells
 
+# Hold repair pads paths again where its estimate falls under the margin.
+# In the trial on run R5's routed database it put a new delay cell (HB4xp67)
+# on the path into lane 0's first accumulator macro, which then missed setup
+# by 15.4 ps at sign-off (R5's final database had +101 ps of hold on that
+# pin), so the surplus is taken back once more.
+trade_hold_padding 30 15
+report_worst_slack -max
+report_worst_slack -min
+
 # Setup repair can leave new slew misses behind it
 repair_design -slew_margin 10 -cap_margin 10
 
