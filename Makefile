@@ -130,7 +130,8 @@ $(eval $(call stamp,tree,$(PNR)/3_place.odb flow/cts.tcl flow/trees.tcl flow/sta
 $(eval $(call stamp,cts,$(PNR)/4_1_tree.odb flow/cts_repair.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,route,$(PNR)/4_cts.odb flow/route.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,eco,$(PNR)/5_route.odb flow/eco.tcl flow/clock_slew_sizes.tcl flow/stage_setup.tcl $(COMMON),))
-$(eval $(call stamp,finish,$(PNR)/6_eco.odb flow/finish.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,eco_final,$(PNR)/6_eco.odb flow/eco_final.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,finish,$(PNR)/6_eco_final.odb flow/finish.tcl flow/stage_setup.tcl $(COMMON),))
 
 $(PNR)/4_1_tree.odb: $(STAMPS)/tree.sha
 	$(OPENROAD_BE) flow/cts.tcl 2>&1 | tee $(PNR)/logs/4_1_tree.log
@@ -143,6 +144,9 @@ $(PNR)/5_route.odb: $(STAMPS)/route.sha
 
 $(PNR)/6_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD_BE) flow/eco.tcl 2>&1 | tee $(PNR)/logs/6_eco.log
+
+$(PNR)/6_eco_final.odb: $(STAMPS)/eco_final.sha
+	$(OPENROAD_BE) flow/eco_final.tcl 2>&1 | tee $(PNR)/logs/6_eco_final.log
 
 $(PNR)/final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD_BE) flow/finish.tcl 2>&1 | tee $(PNR)/logs/7_finish.log
@@ -158,9 +162,10 @@ picture_routed: $(PNR)/final.odb flow/picture_routed.tcl
 cts:    $(PNR)/4_cts.odb
 route:  $(PNR)/5_route.odb
 eco:    $(PNR)/6_eco.odb
+eco_final: $(PNR)/6_eco_final.odb
 finish: $(PNR)/final.odb
 
-.PHONY: cts route eco finish views rule_report clock_report clock_nets grid_report signoff ci test check_floorplan model_test picture picture_routed
+.PHONY: cts route eco eco_final finish views rule_report clock_report clock_nets grid_report signoff ci test check_floorplan model_test picture picture_routed
 
 rule_report: $(PNR)/final.odb $(BUILD)/views/foraker_fec.lef
 	$(OPENROAD) flow/rule_report.tcl

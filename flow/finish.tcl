@@ -4,11 +4,13 @@
 
 source flow/common.tcl
 
-# The ECO database wins when it is newer than the routed one.
+# The last ECO database wins when it is newer than the one before it.
 set source build/pnr/5_route.odb
-if {[file exists build/pnr/6_eco.odb]
-    && [file mtime build/pnr/6_eco.odb] >= [file mtime $source]} {
-  set source build/pnr/6_eco.odb
+foreach later {6_eco 6_eco_final} {
+  if {[file exists build/pnr/$later.odb]
+      && [file mtime build/pnr/$later.odb] >= [file mtime $source]} {
+    set source build/pnr/$later.odb
+  }
 }
 puts "finish.tcl: from $source"
 read_db $source
