@@ -129,8 +129,8 @@ OPENROAD_BE      = openroad -exit -no_init -threads $(BACKEND_THREADS)
 $(eval $(call stamp,tree,$(PNR)/3_place.odb flow/cts.tcl flow/trees.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,cts,$(PNR)/4_1_tree.odb flow/cts_repair.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,route,$(PNR)/4_cts.odb flow/route.tcl flow/stage_setup.tcl $(COMMON),))
-$(eval $(call stamp,eco,$(PNR)/5_route.odb flow/eco.tcl flow/clock_slew_sizes.tcl flow/stage_setup.tcl $(COMMON),))
-$(eval $(call stamp,eco_final,$(PNR)/6_eco.odb flow/eco_final.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,eco,$(PNR)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/clock_slew_sizes.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,eco_final,$(PNR)/6_eco.odb flow/eco_final.tcl flow/eco_common.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,finish,$(PNR)/6_eco_final.odb flow/finish.tcl flow/stage_setup.tcl $(COMMON),))
 
 $(PNR)/4_1_tree.odb: $(STAMPS)/tree.sha
