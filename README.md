@@ -93,6 +93,10 @@ Open, each in `signoff/pending` with its figure:
   changed, which must fail.
 - The rule report counts 2,468 clock-trunk segments off M5-M6 (run R6),
   where the detailed router reaches trunk pins over M2 to M4.
+- Weakness, not a miss: hold at FF passes by only 1.9 ps in run R6b, into
+  a lane 0 accumulator macro's `wdata_in[6]` (R6 had +11.3 ps). The last
+  repair stage, `eco_final`, fixes slew and does not look at hold, and a
+  flat top level can read hold a few picoseconds worse than the block alone.
 - The crossings check takes two entries on their written reason alone (the
   flush request flops sample the raw reset pins), and prints them as not
   verified.
