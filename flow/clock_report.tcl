@@ -25,7 +25,19 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # The database is never written here, so extracting in this session is safe.
-if {$stage in {4_1_tree 4_cts}} {
+if {$stage in {4_1_tree 4_cts} && [info exists ::env(CLOCK_GLOBAL_ROUTE)]} {
+  # A global route with the routing stage's layers and adjustments. Its
+  # parasitics follow the tree's real layers, which the placement estimate
+  # (every clock wire on M5) does not.
+  apply_routing_layers
+  foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_macro_extension 2
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
+} elseif {$stage in {4_1_tree 4_cts}} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } elseif {$stage eq "final" && [file exists build/pnr/final_slow.spef]} {

@@ -67,7 +67,12 @@ puts "cts.tcl: [llength $macro_clock_pins] macro clock pins held off the tree"
 # buffers after the tree.
 source flow/trees.tcl
 clone_clock_gates 24 [expr {20 * $dbu}]
-size_clock_gates {{ICGx1_ASAP7_75t_R 4.0} {ICGx2_ASAP7_75t_R 8.0} {ICGx3_ASAP7_75t_R 12.0} {ICGx4_ASAP7_75t_R 16.0} {ICGx5_ASAP7_75t_R 20.0}}
+# The gates are SLVT and the free registers' buffers stay RVT. With RVT
+# gates the gated registers came about 30 ps after the free ones, since an
+# RVT ICGx3 into 16 registers takes 55 to 60 ps at SS and the free
+# registers' RVT buffer 30 to 48; an SLVT gate takes 14 to 39 ps. With
+# both SLVT, the two kinds moved together and the skew stayed.
+size_clock_gates {{ICGx1_ASAP7_75t_SL 4.0} {ICGx2_ASAP7_75t_SL 8.0} {ICGx3_ASAP7_75t_SL 12.0} {ICGx4_ASAP7_75t_SL 16.0} {ICGx5_ASAP7_75t_SL 20.0}}
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -79,6 +84,19 @@ repair_clock_inverters
 # tree has stopped on them with ODB-0445. Only the two root nets are built,
 # so the gated nets keep their gate as their one driver, and the free
 # registers then get a buffer of their own to stand level with them.
+#
+# One tree takes the gates and the free registers alike. By default the
+# builder puts every clock gate on a separate "macro" tree, clustered by 4
+# within 168 um, and forks the register tree off its root: in run R7 its
+# leaf buffers drove gates up to 120 um apart, and a global route put the
+# gated registers at 294 to 469 ps at SS. -no_insertion_delay keeps one
+# tree. The fanout limit of 8 is the H-tree's stop criterion, and it also
+# caps the sink clusters at 8 (the -sink_clustering_size of 20 no longer
+# binds): the tree then has one level more, and no level-two net spans
+# 120 um with 14 loads. With both, the same global route put the registers
+# at 303 to 384 ps, and with the SLVT gates below at 292 to 368 ps
+# (make clock_report with CLOCK_STAGE=4_1_tree CLOCK_GLOBAL_ROUTE=1).
+set_max_fanout 8 [current_design]
 clock_tree_synthesis \
   -root_buf                     $tree_buffer \
   -buf_list                     [list $tree_buffer $sink_buffer] \
@@ -87,6 +105,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -apply_ndr                    none \
   -clk_nets                     [list core_clk pma_clk] \
+  -no_insertion_delay \
   -repair_clock_nets
 
 buffer_free_registers {{BUFx2_ASAP7_75t_R 6.0} {BUFx3_ASAP7_75t_R 9.0} {BUFx4f_ASAP7_75t_R 16.0} {BUFx6f_ASAP7_75t_R 24.0}}
