@@ -88,14 +88,14 @@ repair_clock_inverters
 # One tree takes the gates and the free registers alike. By default the
 # builder puts every clock gate on a separate "macro" tree, clustered by 4
 # within 168 um, and forks the register tree off its root: in run R7 its
-# leaf buffers drove gates up to 120 um apart, and a global route put the
-# gated registers at 294 to 469 ps at SS. -no_insertion_delay keeps one
-# tree. The fanout limit of 8 is the H-tree's stop criterion, and it also
-# caps the sink clusters at 8 (the -sink_clustering_size of 20 no longer
-# binds): the tree then has one level more, and no level-two net spans
-# 120 um with 14 loads. With both, the same global route put the registers
-# at 303 to 384 ps, and with the SLVT gates below at 292 to 368 ps
-# (make clock_report with CLOCK_STAGE=4_1_tree CLOCK_GLOBAL_ROUTE=1).
+# leaf nets ran up to 88 um, and a global route put the registers at 294
+# to 469 ps at SS. -no_insertion_delay keeps one tree. The fanout limit
+# of 8 is the H-tree's stop criterion, and it also caps the sink clusters
+# at 8 (the -sink_clustering_size of 20 no longer binds): the tree then
+# has one level more, and no level-two net spans 120 um with 14 loads.
+# With both, the same global route put the registers at 303 to 384 ps,
+# and with the SLVT gates sized above at 292 to 368 ps (clock_report.tcl
+# with CLOCK_STAGE=4_1_tree CLOCK_GLOBAL_ROUTE=1, the record of run R8).
 set_max_fanout 8 [current_design]
 clock_tree_synthesis \
   -root_buf                     $tree_buffer \
