@@ -206,7 +206,7 @@ computed at the power of the workload run (section 8), with each M9 strap held
 at the supply along its whole length, so the chip must feed every strap.
 
 =====  ==============================  ======================
-Rail   Limit inside the block          Run R6 sign-off
+Rail   Limit inside the block          Run R8 sign-off
 =====  ==============================  ======================
 VDD    2% of 0.7 V (14 mV)             7.67 mV, 1.10%
 VSS    2% of 0.7 V (14 mV)             7.09 mV, 1.01%
@@ -244,19 +244,19 @@ or frequency relation between the two clocks.
 
 The insertion delay of each clock, from its pin to the register and macro
 clock pins, is given below for balancing the chip's clock tree. The figures
-are measured on the routed database of run R6 with the sign-off constraints, so
+are measured on the routed database of run R8 with the sign-off constraints, so
 the SS figures carry the 5% late derate. The timing models count their arcs from the
 clock pins and already contain these delays.
 
 ==========  ======  ===============  ===============  ===============
 Clock       Corner  Mean (ps)        Min (ps)         Max (ps)
 ==========  ======  ===============  ===============  ===============
-core_clk    SS      328.0            281.7            421.5
-core_clk    TT      244.3            209.1            324.8
-core_clk    FF      199.2            169.9            272.1
-pma_clk     SS      186.2            168.5            197.7
-pma_clk     TT      134.0            120.7            143.7
-pma_clk     FF      105.9            94.7             114.6
+core_clk    SS      318.3            285.5            372.6
+core_clk    TT      239.4            214.4            287.4
+core_clk    FF      196.5            175.5            241.5
+pma_clk     SS      179.5            166.8            186.6
+pma_clk     TT      130.9            122.0            134.1
+pma_clk     FF      105.1            97.9             108.2
 ==========  ======  ===============  ===============  ===============
 
 5.3 Port budgets
@@ -363,7 +363,7 @@ Scan is inserted after placement as eight chains, seven on core_clk and one on
 pma_clk, so no chain crosses a clock domain. The flops are chained in
 placement order, and each scan_out pin is driven by a BUFx2 beside the last
 flop of its chain. The chains are listed below from the scan report of run
-R6 (the same as R5).
+R8 (the same as R5 to R7).
 
 =====  ========  ===========  ============  ===============  ===============
 Chain  Clock     Input        Output        Length (flops)   Inverting
@@ -408,7 +408,7 @@ its basis are given below.
 =====================  ============================================================
 Item                   Value
 =====================  ============================================================
-Power on the workload  91.5 mW (run R6), of which 77.2 mW in the macros
+Power on the workload  91.6 mW (run R8), of which 77.2 mW in the macros
 Corner                 TT (0.7 V, 25 C), the sign-off power corner
 Switching activity     simulation of the workload without cell delays, so glitch
                        power is left out
@@ -459,13 +459,14 @@ Item                               State
 Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
-core_clk insertion delay, skew     421.5 ps and 139.8 ps at SS against 350
-                                   and 80 (run R6); the top must balance to
-                                   the figures of section 5.2
+core_clk insertion delay, skew     372.6 ps and 87.1 ps at SS against 350
+                                   and 80 (run R8; TT and FF pass); the top
+                                   must balance to the figures of
+                                   section 5.2
 RTL against the final netlist      the sign-off rtl check's verdict changes
                                    with its random draw (667 registers at
-                                   the default draw, runs R5 and R6);
+                                   the default draw, runs R5 to R8);
                                    make rtl_synth stands in
-Clock trunks off M5-M6             2,468 router segments on M2 to M4 beside
-                                   trunk pins (rule report, run R6)
+Clock trunks off M5-M6             2,386 router segments on M2 to M4 beside
+                                   trunk pins (rule report, run R8)
 =================================  ==========================================

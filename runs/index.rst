@@ -21,22 +21,26 @@ R4     2b646df     routed, full sign-off          +22.2        0          +5.9  
 R5     0633142     clean make signoff             -17.7        -17.7      +10.4     0          0          6,055 cells  ``closure-r5.rst``
 R6     44173e9     clean make signoff             +18.5        0          +11.3     0          0          6,054 cells  ``closure-r6.rst``
 R6b    c91632c     R6 build, eco_final stage      +18.7        0          +1.9      0          0          6,054 cells  ``closure-r6.rst``
+R7     a067881     clean make signoff             +18.7        0          +1.9      0          0          6,054 cells  ``closure-r7.rst``
+R8     e71a26a     R7 build, tree design 4        +11.2        0          +3.9      0          0          5,973 cells  ``closure-r7.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
-Run R6b is the current database: run R6, a clean ``make signoff`` started
-on commit 1261208 and moved to 44173e9 before its ECO, continued on commit
-c91632c with the last electrical repair (``closure-r6.rst``). The stages up
-to routing of R6 are those of R5 (its placed DEF and its synthesized
-netlist are byte for byte R5's), so the placement figures below hold for it
-too. The figures that the sign-off run records, now R6b's, are in
-``signoff.csv``.
+Run R8 is the current database: run R7, a clean ``make signoff`` on
+commit a067881 with an empty build folder, continued on commit e71a26a,
+which changes only the clock tree stage, from the tree stage on
+(``closure-r7.rst``). Both end in SIGNOFF OPEN with 28 checks passing and
+only the rtl 'tool:' rows open. R7's figures equal R6b's figure for figure.
+The stages up to placement of R6 to R8 ran the scripts of R5 (R6's placed
+DEF and synthesized netlist are byte for byte R5's, and R7 reproduced
+R6b's figures), so the placement figures below hold for them too. The figures that the sign-off run records, now R8's, are in
+``signoff.csv``, and ``routed.png`` is R8's routed layout.
 
 Run R5 was a clean ``make signoff`` on commit 0633142.
 Its placed timing at SS was +117.8 ps on core_clk and +316.5 ps on pma_clk.
 Its trial global route on the placed database left no overflow (18.2% of
 the routing resources, ``congestion.rpt``, map in ``congestion.png``), and
-``placed.png`` is its placement picture (R6 has the same placement), and
-``routed.png`` is R6b's routed layout (``make picture_routed``).
+``placed.png`` is its placement picture (R6 to R8 have the same
+placement).
 
 The earlier placement P2 used 19.3% of the routing resources with no
 overflow, at 46.6% utilization placed (45.8% at the floorplan) on a core of
@@ -48,8 +52,8 @@ sign-off run. Run R3 repeated the full sign-off
 on it with the configuration of commit 5a36274 (the removed ingress register
 named under ``[[retimed]]``) and ended in SIGNOFF OPEN: 25 checks pass, and
 ir, slack, clocks and electrical fail with every failing item in
-``signoff/pending``. In the table, the WNS of runs R1 to R6b is the sign-off
+``signoff/pending``. In the table, the WNS of runs R1 to R8 is the sign-off
 setup slack at SS with extracted parasitics, and Hold the worst hold slack
 over the corners. Their DRC column is the router's count. The sign-off DRC
-and LVS decks passed in R1 to R3, R5 and R6, and R4's DRC findings are in
+and LVS decks passed in R1 to R3 and R5 to R8, and R4's DRC findings are in
 its record.

@@ -10,47 +10,47 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The block is **not signed off**. The current database is run R6b: run R6,
-a clean `make signoff` from an empty build folder (started on commit 1261208
-and moved to 44173e9 before its ECO), continued on commit c91632c with a
-last electrical repair. Its sign-off run ends in SIGNOFF OPEN: 28 checks pass, and
-rtl is open on a 'tool:' row (below), for which `make rtl_synth` stands in
-and passes. The make target itself fails, since the project's clock report
-and rule report fail as listed below.
+The block is **not signed off**. The current database is run R8: run R7,
+a clean `make signoff` from an empty build folder on commit a067881,
+continued from the clock tree stage on commit e71a26a with the fourth tree
+design. Both runs end in SIGNOFF OPEN: 28 checks pass, and rtl is open on
+its 'tool:' rows (below), for which `make rtl_synth` stands in and passes.
+The make target itself fails, since the project's clock report (core_clk
+at SS) and rule report fail as listed below.
 Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The
 open items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R6 and R6b are recorded in `runs/closure-r6.rst`, R5 in
-`runs/closure-r5.rst`.
+`runs/index.rst`. R7 and R8 are recorded in `runs/closure-r7.rst`, R6 and
+R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R6b |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R6b |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R6b |
-| Instances | about 48,000 | 44,744 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R6b |
-| SRAM macros | 12 | 12 | R6b |
-| Utilization at the floorplan | 46% | 45.9% (49.8% placed) | R6b |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R6b |
-| Setup, func, SS / TT / FF | no negative slack | +18.7 / +266.4 / +340.5 ps; shift +5,620.9 ps at SS | R6b |
-| Hold, func, SS / TT / FF | no negative slack | +28.5 / +21.1 / +1.9 ps (FF: into a lane 0 accumulator macro's wdata_in[6]) | R6b |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 421.5 ps (**miss**, mean 328.0 ps) / 197.7 ps at SS | R6b |
-| Skew, core_clk / pma_clk | at most 80 ps | 139.8 ps (**miss**) / 29.2 ps at SS | R6b |
-| Clock-pin slew at TT | at most 60 ps | 48.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R6b |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.3176 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R6b |
-| SLVT share | at most 28% | 0.47% | R6b |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R6b |
-| Global-route overflow, router DRC | none | 0, 0 | R6b |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R6b |
-| RTL against the final netlist | proved | sign-off check open (**tool:** its verdict changes with its draw); stand-in `make rtl_synth` passes (7 of 7 items) and its bad case fails | R6b |
-| Rule report | clean | 2,468 clock-trunk segments off M5-M6 (**miss**); padding and M7 tracks clean in the database and the LEF | R6b |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R6b |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R6b |
-| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R6b |
-| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R6b |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R8 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R8 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R8 |
+| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 |
+| SRAM macros | 12 | 12 | R8 |
+| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R8 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R8 |
+| Setup, func, SS / TT / FF | no negative slack | +11.2 / +217.7 / +324.5 ps; shift +5,673.6 ps at SS | R8 |
+| Hold, func, SS / TT / FF | no negative slack | +30.8 / +18.8 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]) | R8 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.3 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R8 |
+| Skew, core_clk / pma_clk | at most 80 ps | 87.1 ps (**miss**; TT 73.1 and FF 66.0 ps pass; R7 139.8 ps) / 19.8 ps at SS | R8 |
+| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R8 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R8 |
+| SLVT share | at most 28% | 1.48% (the clock gates are SLVT since R8) | R8 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R8 |
+| Global-route overflow, router DRC | none | 0, 0 | R8 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R8 |
+| RTL against the final netlist | proved | sign-off check open (**tool:** its verdict changes with its draw); stand-in `make rtl_synth` passes (7 of 7 items) and its bad case fails | R8 |
+| Rule report | clean | 2,386 clock-trunk segments off M5-M6 (**miss**; R7 2,468); padding and M7 tracks clean in the database and the LEF | R8 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R8 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R8 |
+| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R8 |
+| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R8 |
 
 ## RTL freeze
 
@@ -65,8 +65,8 @@ Closed: the specification, the reference model and base-matrix generator, the
 RTL and its testbench (every run passes, with coverage and mutants), the
 constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
-hold at every corner (run R6), clock-pin slew (run R6), signal slew
-(run R6b), the hand-off views with their read-back, and the project's
+hold at every corner (runs R6 to R8), clock-pin slew (runs R6 to R8), signal
+slew (runs R6b to R8), the hand-off views with their read-back, and the project's
 scan shift, reset, Vt share and floorplan checks.
 
 Open, each in `signoff/pending` with its figure:
@@ -74,27 +74,33 @@ Open, each in `signoff/pending` with its figure:
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- core_clk misses its insertion delay (421.5 ps) and skew (139.8 ps) at SS
-  after routing (run R6). `make clock_nets` shows why: the tree builder's
-  leaf buffers drive between 249 and 354 ps after routing, and the clock
-  gates below them add 23 to 62 ps, so the gates under the latest leaves
-  drive at 402 to 420 ps. Three tree designs were tried: the stock builder
-  with SLVT buffers and a port buffer (runs R1 and R2, 441 ps and 158 ps),
-  copied clock gates that each drive their cluster (run R4, 448 ps and
-  176 ps), and the same gates sized by their routed load (run R5, 421 ps and
-  140 ps). A scripted trunk in place of the builder's upper levels is not
-  built.
+- core_clk misses its insertion delay (372.6 ps) and skew (87.1 ps) at SS
+  after routing (run R8); TT and FF pass both. `make clock_nets` shows
+  what limits it: the tree's leaf buffers reach the latest clock gates at
+  309 to 326 ps after six buffer levels, and a gate or a free register's
+  buffer adds 30 to 45 ps, so the latest sinks (a lane 1 gate copy whose
+  four registers lie on 55 um of M2 and M3, and two accumulator macros at
+  362 to 364 ps) pass 350 ps. Four tree designs were tried: the stock
+  builder with SLVT buffers and a port buffer (runs R1 and R2, 441 ps and
+  158 ps), copied clock gates that each drive their cluster (run R4,
+  448 ps and 176 ps), the same gates sized by their routed load (runs R5
+  to R7, 421.5 ps and 139.8 ps), and one tree for the gates and the free
+  registers with a fanout limit of 8 and SLVT gates (run R8, 372.6 ps and
+  87.1 ps), chosen from seven trials judged at global route. A scripted
+  trunk in place of the builder's upper levels is not built.
 - The rtl check (a 'tool:' row). Its verdict on one netlist changes with its
   random draw: run R5's final netlist fails at the default draw (667
-  registers) and passes all items with `--seed 7`, and R6's fails the same
-  way. **`signoff` cannot serve this check here**, so `make rtl_synth`
+  registers) and passes all items with `--seed 7`, R6 to R8 fail the same
+  way, and under signoff 1.6d run R7's scan database still fails at the
+  default draw and passes with `--seed 7`. **`signoff` cannot serve this check here**, so `make rtl_synth`
   stands in: the same check on the synthesized netlist, which sign-off's
   equiv check proves equal to the final one, and on a copy with one gate
   changed, which must fail.
-- The rule report counts 2,468 clock-trunk segments off M5-M6 (run R6),
-  where the detailed router reaches trunk pins over M2 to M4.
-- Weakness, not a miss: hold at FF passes by only 1.9 ps in run R6b, into
-  a lane 0 accumulator macro's `wdata_in[6]` (R6 had +11.3 ps). The last
+- The rule report counts 2,386 clock-trunk segments off M5-M6 (run R8;
+  R7 2,468), where the detailed router reaches trunk pins over M2 to M4.
+- Weakness, not a miss: hold at FF passes by only 3.9 ps in run R8, into
+  a lane 1 accumulator macro's `wdata_in[36]` (R7 and R6b +1.9 ps, R6
+  +11.3 ps). The last
   repair stage, `eco_final`, fixes slew and does not look at hold, and a
   flat top level can read hold a few picoseconds worse than the block alone.
 - The crossings check takes two entries on their written reason alone (the
@@ -144,7 +150,7 @@ which `make rtl_synth` stands in.
 | `make grid_report` | static drop estimate of the power grid on the placed database |
 | `make views` | the hand-off views into `build/views/`, with their read-back |
 | `make eco`, `make eco_final` | the timing ECO on the routed database, then the last slew, capacitance and fanout repair on the ECO's own parasitics |
-| `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner; the arrival at each clock net's driver and sinks with its routed layers |
+| `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
 | `make rtl_synth` | stand-in for the rtl check: `signoff run --only rtl` on the synthesized netlist, and on its bad case |
 | `make signoff` | every stage to GDS, then the project's reports, the views, the rtl stand-in and the full `signoff run` |
 
