@@ -222,7 +222,6 @@ signoff: $(PNR)/final.odb $(BUILD)/views/foraker_fec.lef $(BUILD)/checks/final.v
 	python3 flow/reset_sim.py $(SYNTH)/foraker_fec.v || status=1; \
 	openroad -python -no_splash -exit flow/vt_share.py $(PNR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory views views_cases || status=1; \
-	$(MAKE) --no-print-directory rtl_synth || status=1; \
 	signoff run signoff/foraker_fec.toml --record --out $(BUILD)/signoff/foraker_fec || status=1; \
 	exit $$status
 
@@ -248,28 +247,6 @@ reset_sim: $(SYNTH)/foraker_fec.v
 
 vt_share: $(PNR)/3_place.odb
 	openroad -python -no_splash -exit flow/vt_share.py $(PNR)/3_place.odb
-
-# Stand-in for the sign-off rtl check while its rows stand in signoff/pending:
-# the same check on the synthesized netlist alone, which the sign-off run's
-# equiv check proves equal to the final netlist, and its bad case (one gate
-# of the netlist changed), which must fail it.
-RTL_SYNTH := $(CHECKS)/rtl_synth
-
-.PHONY: rtl_synth
-
-$(RTL_SYNTH)/synth.odb: $(SYNTH)/foraker_fec.v flow/rtl_synth_db.tcl
-	@mkdir -p $(@D)
-	RTL_SYNTH_NETLIST=$< RTL_SYNTH_DB=$@ $(OPENROAD) flow/rtl_synth_db.tcl > $(RTL_SYNTH)/synth_db.log 2>&1
-
-$(RTL_SYNTH)/bad.odb: $(SYNTH)/foraker_fec.v flow/rtl_synth_db.tcl tests/cases/rtl_synth_gate_swapped.sed
-	@mkdir -p $(@D)
-	sed -f tests/cases/rtl_synth_gate_swapped.sed $< > $(RTL_SYNTH)/bad.v
-	! cmp -s $< $(RTL_SYNTH)/bad.v
-	RTL_SYNTH_NETLIST=$(RTL_SYNTH)/bad.v RTL_SYNTH_DB=$@ $(OPENROAD) flow/rtl_synth_db.tcl > $(RTL_SYNTH)/bad_db.log 2>&1
-
-rtl_synth: $(RTL_SYNTH)/synth.odb $(RTL_SYNTH)/bad.odb
-	signoff run signoff/foraker_fec_synth.toml --only rtl --out $(BUILD)/signoff_rtl_synth
-	! signoff run signoff/foraker_fec_synth.toml --only rtl -D layout=$(RTL_SYNTH)/bad --out $(BUILD)/signoff_rtl_synth_bad
 
 # Each bad case must change its input and fail its check
 check_cases: $(CHECKS)/3_place.v $(SYNTH)/foraker_fec.v

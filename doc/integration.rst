@@ -463,10 +463,6 @@ core_clk insertion delay, skew     372.6 ps and 87.1 ps at SS against 350
                                    and 80 (run R8; TT and FF pass); the top
                                    must balance to the figures of
                                    section 5.2
-RTL against the final netlist      the sign-off rtl check's verdict changes
-                                   with its random draw (667 registers at
-                                   the default draw, runs R5 to R8);
-                                   make rtl_synth stands in
 Clock trunks off M5-M6             2,386 router segments on M2 to M4 beside
                                    trunk pins (rule report, run R8)
 =================================  ==========================================

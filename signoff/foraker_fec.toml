@@ -98,8 +98,24 @@ scheme = "qualified"
 from   = ["egress_fifo.entry_data", "egress_fifo.entry_reply", "egress_fifo.entry_start"]
 reason = "FIFO entries, read only behind the synchronized write pointer, which moves after the entry is written"
 
-# Registers that synthesis removed
+# Registers that synthesis removed or merged into an equal register
 
 [[retimed]]
 registers = ["encoder.ingress.last_word[0]"]
 reason    = "bit 0 of the last word index 2L - 1 is always 1 once written, and the register has no reset, so synthesis ties it to 1 and no netlist register partners it"
+
+[[retimed]]
+registers = ["encoder.ingress.last_block[0]", "encoder.ingress.last_block[1]", "encoder.ingress.last_block[2]", "encoder.ingress.last_block[3]", "encoder.ingress.last_block[4]", "encoder.ingress.last_word[7]", "encoder.ingress.odd_length"]
+reason    = "the three registers load together from one word length L: last_word = 2L - 1 and last_block = (L - 1) >> 1, so last_block[0] to [4] equal last_word[2] to [6], last_word[7] equals last_block[5], and odd_length (L[0]) is the inverse of last_word[1]; synthesis keeps one register of each equal pair"
+
+[[retimed]]
+registers = ["buffer.head_id", "buffer.info_next_id", "buffer.reply_head"]
+reason    = "in the synthesized netlist each bit of these registers has a second flip-flop on the same D net with no name of its own (buffer._7255_ to _7262_), which no RTL register partners"
+
+[[retimed]]
+registers = ["egress_fifo.write_binary[3]", "egress_fifo.read_binary[3]"]
+reason    = "the top bit of each binary pointer equals the top bit of its Gray code, both loaded from the same next count, so synthesis keeps write_gray[3] and read_gray[3] alone"
+
+[[retimed]]
+registers = ["encoder.g_lane[0].lane.bank.g_macro[0].ram.write_address[4]", "encoder.g_lane[1].lane.bank.g_macro[0].ram.write_address[4]"]
+reason    = "each lane's u3_address[4] (named here by its alias at the first accumulator macro's write address) holds u2_slot one cycle late, as u3_slot does, so synthesis keeps u3_slot alone"

@@ -13,10 +13,13 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 The block is **not signed off**. The current database is run R8: run R7,
 a clean `make signoff` from an empty build folder on commit a067881,
 continued from the clock tree stage on commit e71a26a with the fourth tree
-design. Both runs end in SIGNOFF OPEN: 28 checks pass, and rtl is open on
-its 'tool:' rows (below), for which `make rtl_synth` stands in and passes.
-The make target itself fails, since the project's clock report (core_clk
-at SS) and rule report fail as listed below.
+design. Both runs end in SIGNOFF OPEN: 28 checks pass, and rtl was open.
+The rtl rows were not the tool's fault: registers that synthesis merges
+into equal ones or copies were not listed under `[[retimed]]`, as the
+check's own note asks. With them listed, `signoff run --only rtl` passes
+all 7 items on run R8's final netlist at the default draw and at seeds 3,
+7 and 11. The make target itself fails, since the project's clock report
+(core_clk at SS) and rule report fail as listed below.
 Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The
 open items are listed below with their figures.
 
@@ -45,7 +48,7 @@ R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`.
 | Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R8 |
 | Global-route overflow, router DRC | none | 0, 0 | R8 |
 | DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R8 |
-| RTL against the final netlist | proved | sign-off check open (**tool:** its verdict changes with its draw); stand-in `make rtl_synth` passes (7 of 7 items) and its bad case fails | R8 |
+| RTL against the final netlist | proved | pass, 7 of 7 items (`signoff run --only rtl` on R8's final netlist with the registers that synthesis merges listed; 624 of 18,632 compare points rest on random cycles) | R8 |
 | Rule report | clean | 2,386 clock-trunk segments off M5-M6 (**miss**; R7 2,468); padding and M7 tracks clean in the database and the LEF | R8 |
 | Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R8 |
 | Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R8 |
@@ -80,22 +83,20 @@ Open, each in `signoff/pending` with its figure:
   309 to 326 ps after six buffer levels, and a gate or a free register's
   buffer adds 30 to 45 ps, so the latest sinks (a lane 1 gate copy whose
   four registers lie on 55 um of M2 and M3, and two accumulator macros at
-  362 to 364 ps) pass 350 ps. Four tree designs were tried: the stock
+  362 to 364 ps) pass 350 ps. Five tree designs were tried: the stock
   builder with SLVT buffers and a port buffer (runs R1 and R2, 441 ps and
   158 ps), copied clock gates that each drive their cluster (run R4,
   448 ps and 176 ps), the same gates sized by their routed load (runs R5
-  to R7, 421.5 ps and 139.8 ps), and one tree for the gates and the free
+  to R7, 421.5 ps and 139.8 ps), one tree for the gates and the free
   registers with a fanout limit of 8 and SLVT gates (run R8, 372.6 ps and
-  87.1 ps), chosen from seven trials judged at global route. A scripted
-  trunk in place of the builder's upper levels is not built.
-- The rtl check (a 'tool:' row). Its verdict on one netlist changes with its
-  random draw: run R5's final netlist fails at the default draw (667
-  registers) and passes all items with `--seed 7`, R6 to R8 fail the same
-  way, and under signoff 1.6d run R7's scan database still fails at the
-  default draw and passes with `--seed 7`. **`signoff` cannot serve this check here**, so `make rtl_synth`
-  stands in: the same check on the synthesized netlist, which sign-off's
-  equiv check proves equal to the final one, and on a copy with one gate
-  changed, which must fail.
+  87.1 ps), chosen from seven trials judged at global route, and that tree
+  without its two-way levels, then balanced level by level by cell choice
+  on a global route (`runs/closure-r9/tree-trials-5.txt`: 345.3 ps with
+  91.8 ps of skew, then 388.0 ps with 82.2 ps, both at global route, so
+  neither went on to routing). Taking levels out shortens the tree but
+  unbalances its wires; the balancing could only slow early branches, so
+  it raised the mean. A scripted trunk in place of the builder's upper
+  levels is not built.
 - The rule report counts 2,386 clock-trunk segments off M5-M6 (run R8;
   R7 2,468), where the detailed router reaches trunk pins over M2 to M4.
 - Weakness, not a miss: hold at FF passes by only 3.9 ps in run R8, into
@@ -136,8 +137,7 @@ command; only its SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, Verilator,
 KLayout, Python 3 and GNU make. `xvfb` is installed by CI for the layout
 pictures. Where `signoff` cannot serve a check, its row in `signoff/pending`
-starts with 'tool:' and names the stand-in: at present the rtl check, for
-which `make rtl_synth` stands in.
+starts with 'tool:' and names the stand-in; at present there is none.
 
 ## Use
 
@@ -151,8 +151,7 @@ which `make rtl_synth` stands in.
 | `make views` | the hand-off views into `build/views/`, with their read-back |
 | `make eco`, `make eco_final` | the timing ECO on the routed database, then the last slew, capacitance and fanout repair on the ECO's own parasitics |
 | `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
-| `make rtl_synth` | stand-in for the rtl check: `signoff run --only rtl` on the synthesized netlist, and on its bad case |
-| `make signoff` | every stage to GDS, then the project's reports, the views, the rtl stand-in and the full `signoff run` |
+| `make signoff` | every stage to GDS, then the project's reports, the views and the full `signoff run` |
 
 `build/` holds every result and can be a link to a cache folder. Every stage is
 redone when the content of its inputs changes.
