@@ -10,50 +10,54 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The block is **not signed off**. The current database is run R8: run R7,
-a clean `make signoff` from an empty build folder on commit a067881,
-continued from the clock tree stage on commit e71a26a with the fourth tree
-design. Both runs end in SIGNOFF OPEN: 28 checks pass, and rtl was open.
-The rtl rows were not the tool's fault: registers that synthesis merges
-into equal ones or copies were not listed under `[[retimed]]`, as the
-check's own note asks. With them listed, `signoff run --only rtl` passes
-all 7 items on run R8's final netlist at the default draw and at seeds 3,
-7 and 11. The make target itself fails, since the project's clock report
-(core_clk at SS) and rule report fail as listed below.
+The sign-off command gives **SIGNOFF PASS** (run R9b, commit 56bd90a:
+29 checks pass), but three targets that the project's own reports measure
+are missed: core_clk's insertion delay and skew at SS, and clock-trunk
+segments off M5-M6 (below), so `make signoff` fails. The database is run
+R9, a clean `make signoff` from an empty build folder on commit 3b095f3
+(SIGNOFF OPEN, rtl open), whose final DEF is byte for byte run R8's. R9b
+is `make signoff` on commit 56bd90a in R9's build: that commit lists under
+`[[retimed]]` the registers that synthesis merges into equal ones or
+copies, as the rtl check's note asks, and changes no stage input, so no
+stage was redone and only the reports and the sign-off run ran again. A
+clean `make signoff` of 56bd90a itself has not been run. The rtl rows,
+once thought to be the tool's, were this missing configuration.
 Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The
 open items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R7 and R8 are recorded in `runs/closure-r7.rst`, R6 and
-R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`.
+`runs/index.rst`. R9 and R9b are recorded in `runs/closure-r9.rst`, R7 and
+R8 in `runs/closure-r7.rst`, R6 and R6b in `runs/closure-r6.rst`, R5 in
+`runs/closure-r5.rst`. R9's final database repeats R8's byte for byte in
+its DEF, so R8's figures are R9's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R8 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R8 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R8 |
-| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 |
-| SRAM macros | 12 | 12 | R8 |
-| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R8 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R8 |
-| Setup, func, SS / TT / FF | no negative slack | +11.2 / +217.7 / +324.5 ps; shift +5,673.6 ps at SS | R8 |
-| Hold, func, SS / TT / FF | no negative slack | +30.8 / +18.8 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]) | R8 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.3 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R8 |
-| Skew, core_clk / pma_clk | at most 80 ps | 87.1 ps (**miss**; TT 73.1 and FF 66.0 ps pass; R7 139.8 ps) / 19.8 ps at SS | R8 |
-| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R8 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R8 |
-| SLVT share | at most 28% | 1.48% (the clock gates are SLVT since R8) | R8 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R8 |
-| Global-route overflow, router DRC | none | 0, 0 | R8 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R8 |
-| RTL against the final netlist | proved | pass, 7 of 7 items (`signoff run --only rtl` on R8's final netlist with the registers that synthesis merges listed; 624 of 18,632 compare points rest on random cycles) | R8 |
-| Rule report | clean | 2,386 clock-trunk segments off M5-M6 (**miss**; R7 2,468); padding and M7 tracks clean in the database and the LEF | R8 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R8 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R8 |
-| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R8 |
-| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R8 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R8, R9 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R8, R9 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R8, R9 |
+| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8, R9 |
+| SRAM macros | 12 | 12 | R8, R9 |
+| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R8, R9 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R8, R9 |
+| Setup, func, SS / TT / FF | no negative slack | +11.2 / +217.7 / +324.5 ps; shift +5,673.6 ps at SS | R8, R9 |
+| Hold, func, SS / TT / FF | no negative slack | +30.8 / +18.8 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]) | R8, R9 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.3 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R8, R9 |
+| Skew, core_clk / pma_clk | at most 80 ps | 87.1 ps (**miss**; TT 73.1 and FF 66.0 ps pass; R7 139.8 ps) / 19.8 ps at SS | R8, R9 |
+| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R8, R9 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R8, R9 |
+| SLVT share | at most 28% | 1.48% (the clock gates are SLVT since R8) | R8, R9 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R8, R9 |
+| Global-route overflow, router DRC | none | 0, 0 | R8, R9 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R8, R9 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R9b |
+| Rule report | clean | 2,386 clock-trunk segments off M5-M6 (**miss**; R7 2,468); padding and M7 tracks clean in the database and the LEF | R8, R9 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R8, R9 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R8, R9 |
+| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R8, R9 |
+| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R8, R9 |
 
 ## RTL freeze
 
@@ -68,9 +72,10 @@ Closed: the specification, the reference model and base-matrix generator, the
 RTL and its testbench (every run passes, with coverage and mutants), the
 constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
-hold at every corner (runs R6 to R8), clock-pin slew (runs R6 to R8), signal
-slew (runs R6b to R8), the hand-off views with their read-back, and the project's
-scan shift, reset, Vt share and floorplan checks.
+hold at every corner (runs R6 to R9), clock-pin slew (runs R6 to R9), signal
+slew (runs R6b to R9), the RTL against the final netlist (run R9b), the
+hand-off views with their read-back, and the project's scan shift, reset,
+Vt share and floorplan checks.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -78,7 +83,7 @@ Open, each in `signoff/pending` with its figure:
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
 - core_clk misses its insertion delay (372.6 ps) and skew (87.1 ps) at SS
-  after routing (run R8); TT and FF pass both. `make clock_nets` shows
+  after routing (runs R8 and R9); TT and FF pass both. `make clock_nets` shows
   what limits it: the tree's leaf buffers reach the latest clock gates at
   309 to 326 ps after six buffer levels, and a gate or a free register's
   buffer adds 30 to 45 ps, so the latest sinks (a lane 1 gate copy whose
@@ -97,13 +102,19 @@ Open, each in `signoff/pending` with its figure:
   unbalances its wires; the balancing could only slow early branches, so
   it raised the mean. A scripted trunk in place of the builder's upper
   levels is not built.
-- The rule report counts 2,386 clock-trunk segments off M5-M6 (run R8;
-  R7 2,468), where the detailed router reaches trunk pins over M2 to M4.
-- Weakness, not a miss: hold at FF passes by only 3.9 ps in run R8, into
+- The rule report counts 2,386 clock-trunk segments off M5-M6 (runs R8
+  and R9; R7 2,468), where the detailed router reaches trunk pins over M2 to M4.
+- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 and R9, into
   a lane 1 accumulator macro's `wdata_in[36]` (R7 and R6b +1.9 ps, R6
   +11.3 ps). The last
   repair stage, `eco_final`, fixes slew and does not look at hold, and a
   flat top level can read hold a few picoseconds worse than the block alone.
+- Weakness, not a miss: the rtl check's pass rests in part on random
+  runs (624 of 18,632 compare points, downstream of the registers listed
+  under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
+  `buffer` without names; naming them after the registers they copy would
+  let the check pair them by name. That changes the netlist and needs a
+  full run, and is not done.
 - The crossings check takes two entries on their written reason alone (the
   flush request flops sample the raw reset pins), and prints them as not
   verified.
