@@ -6,7 +6,8 @@
 # the nets that it changes, then reroutes them and their neighbours. A net
 # rerouted so can come out slower than its estimate: in run R6 one pin
 # reached 0.3202 ns of slew at SS against the limit of 0.32. This stage
-# extracts the ECO's database, repairs slew, capacitance and fanout with the
+# extracts the ECO's database, slows core_clk's early clock leaves into the
+# skew window (below), repairs slew, capacitance and fanout with the
 # margins of the ECO, and reroutes what it changed in the same way.
 
 set stage_input build/pnr/6_eco.odb
@@ -29,10 +30,196 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+
+# ------------------------------------------------------------------------------
+# Early clock leaves
+# ------------------------------------------------------------------------------
+
+# In runs R8 and R9 core_clk's skew at SS was 87.1 ps against the
+# specification's 80 (flow/clock_report.tcl): the latest register at
+# 372.6 ps, and 17 leaf drivers, most of them SLVT clock gates of one or two
+# solver registers, with every register below 296 ps (make clock_nets and a
+# per-sink listing on run R9's parasitics). Each leaf driver of core_clk
+# whose sinks all arrive before the window (the latest sink less the limit
+# and a margin) is slowed a step at a time until they reach it: first by
+# threshold voltage (SLVT to LVT to RVT), which keeps the footprint, so that
+# no cell moves and no wire changes; then, for a leaf still early, by a
+# smaller cell (a buffer down to BUFx2, then the HB1xp67 delay buffer; a
+# gate down to ICGx1), which the legalization and reroute below take in.
+# A step stands while its sinks stay below the latest sink less the margin,
+# their slew at SS within 60 ps or no worse than before, hold into its
+# registers (fast corner) within its margin, and setup out of them within
+# its margin; else it is undone and the leaf keeps the step before.
+proc clock_sinks {clock} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} { lappend sinks $pin }
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "NA"} {
+    error "eco_final.tcl: no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# Worst hold slack into a sink's cell and worst setup slack out of it
+proc sink_slacks {pin} {
+  set cell [get_cells -of_objects $pin]
+  set hold inf
+  set setup inf
+  foreach data [get_pins -of_objects $cell -filter "direction==input"] {
+    set slack [get_property $data slack_min]
+    if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+  }
+  foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $out slack_max]
+    if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
+  }
+  list $hold $setup
+}
+
+# Earliest and latest arrival, worst slew, hold and setup over a leaf's sinks
+proc leaf_state {sinks} {
+  set low inf
+  set high -inf
+  set slew 0.0
+  set hold inf
+  set setup inf
+  foreach pin $sinks {
+    set arrival [sink_arrival $pin]
+    set low  [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    lassign [sink_slacks $pin] pin_hold pin_setup
+    set hold  [expr {min($hold, $pin_hold)}]
+    set setup [expr {min($setup, $pin_setup)}]
+  }
+  list $low $high $slew $hold $setup
+}
+
+# Slower masters for a leaf driver, nearest first
+proc vt_steps {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return {} }
+  set ladder {SL L R}
+  lmap slower [lrange $ladder [expr {[lsearch -exact $ladder $vt] + 1}] end] {
+    expr {"${base}_ASAP7_75t_$slower"}
+  }
+}
+
+proc size_steps {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return {} }
+  foreach ladder {{BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67} {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1}} {
+    set rung [lsearch -exact $ladder $base]
+    if {$rung < 0} continue
+    return [lmap smaller [lrange $ladder [expr {$rung + 1}] end] {expr {"${smaller}_ASAP7_75t_$vt"}}]
+  }
+  return {}
+}
+
+# The leaf drivers of a clock: the cell that drives each sink's net
+proc clock_leaves {clock} {
+  set leaves [dict create]
+  foreach pin [clock_sinks $clock] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  return $leaves
+}
+
+proc latest_sink {clock} {
+  set latest -inf
+  foreach pin [clock_sinks $clock] { set latest [expr {max($latest, [sink_arrival $pin])}] }
+  return $latest
+}
+
+# Steps each early leaf of a clock along the ladder that steps_proc gives.
+# Returns the number of leaves changed.
+proc slow_early_leaves {clock latest floor margin hold_margin setup_margin slew_limit steps_proc} {
+  set changed 0
+  dict for {name pins} [clock_leaves $clock] {
+    set cell [get_cells $name]
+    set state [leaf_state $pins]
+    if {[lindex $state 1] >= $floor} continue
+    set start [get_property $cell ref_name]
+    set master $start
+    set start_state $state
+    foreach slower [$steps_proc $start] {
+      if {[lindex $state 0] >= $floor} break
+      set candidate [lindex [get_lib_cells -quiet */$slower] 0]
+      if {$candidate eq ""} continue
+      replace_cell $cell $candidate
+      set new [leaf_state $pins]
+      lassign $new new_low new_high new_slew new_hold new_setup
+      set reason ""
+      if {$new_high > $latest - $margin} {
+        set reason [format "latest sink %.1f ps" $new_high]
+      } elseif {$new_slew > max($slew_limit, [lindex $state 2])} {
+        set reason [format "slew %.1f ps" $new_slew]
+      } elseif {$new_hold < min($hold_margin, [lindex $state 3])} {
+        set reason [format "hold %.1f ps" $new_hold]
+      } elseif {$new_setup < min($setup_margin, [lindex $state 4])} {
+        set reason [format "setup %.1f ps" $new_setup]
+      }
+      if {$reason ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts "eco_final.tcl: $name as $slower undone: $reason"
+        break
+      }
+      set master $slower
+      set state $new
+    }
+    lassign $start_state low high
+    lassign $state new_low new_high new_slew new_hold new_setup
+    if {$master ne $start} {
+      incr changed
+      puts [format "eco_final.tcl: %-48s %s -> %s, %d sinks %.1f-%.1f -> %.1f-%.1f ps, slew %.1f, hold %.1f, setup %.1f ps" \
+        $name $start $master [llength $pins] $low $high $new_low $new_high $new_slew $new_hold $new_setup]
+    } else {
+      puts [format "eco_final.tcl: %-48s %s kept, %d sinks %.1f-%.1f ps" $name $start [llength $pins] $low $high]
+    }
+  }
+  return $changed
+}
+
+# The hold margin is 6 ps, the most by which a top level's flat timing read
+# hold inside a block worse than the block alone ('signoff help closing');
+# the setup margin is 20 ps. The window keeps 2 ps to the limit for the
+# reroute that follows: in the trial on run R9's database the earliest and
+# latest sinks of the final parasitics were within 0.5 ps of this stage's
+# figures (runs/closure-r10.rst).
+set leaf_clock  core_clk
+set leaf_limit  80.0
+set leaf_margin 2.0
+set leaf_hold   6.0
+set leaf_setup  20.0
+set leaf_slew   60.0
+set leaf_latest [latest_sink $leaf_clock]
+set leaf_floor  [expr {$leaf_latest - ($leaf_limit - $leaf_margin)}]
+puts [format "eco_final.tcl: %s latest sink %.1f ps, leaves below %.1f ps are slowed" \
+  $leaf_clock $leaf_latest $leaf_floor]
+set count [slow_early_leaves $leaf_clock $leaf_latest $leaf_floor $leaf_margin $leaf_hold $leaf_setup $leaf_slew vt_steps]
+puts "eco_final.tcl: $count early $leaf_clock leaf drivers to a slower threshold voltage"
+
+# The snapshot is taken after the threshold-voltage steps, which keep each
+# cell's footprint and pins, so that their nets keep their wires. The
+# smaller cells below come after the incremental global route has started,
+# and are legalized and rerouted with the repair's cells.
 set snapshot [eco_snapshot]
 
 remove_fillers
 global_route -start_incremental
+
+# Early clock leaves still before the window, slowed by a smaller cell
+set count [slow_early_leaves $leaf_clock $leaf_latest $leaf_floor $leaf_margin $leaf_hold $leaf_setup $leaf_slew size_steps]
+puts "eco_final.tcl: $count early $leaf_clock leaf drivers to a smaller cell"
 repair_design -slew_margin 10 -cap_margin 10
 
 # ------------------------------------------------------------------------------
