@@ -244,16 +244,18 @@ or frequency relation between the two clocks.
 
 The insertion delay of each clock, from its pin to the register and macro
 clock pins, is given below for balancing the chip's clock tree. The figures
-are measured on the routed database of run R8 with the sign-off constraints, so
-the SS figures carry the 5% late derate. The timing models count their arcs from the
-clock pins and already contain these delays.
+are measured on the routed database of run R10b with the sign-off constraints, so
+the SS figures carry the 5% late derate, and they count from the clock source
+through the specified BUFx2 driver (44.9 ps to the core_clk pin at SS). The
+timing models, written without that driver, count their arcs from the clock
+pins and already contain these delays.
 
 ==========  ======  ===============  ===============  ===============
 Clock       Corner  Mean (ps)        Min (ps)         Max (ps)
 ==========  ======  ===============  ===============  ===============
-core_clk    SS      318.3            285.5            372.6
-core_clk    TT      239.4            214.4            287.4
-core_clk    FF      196.5            175.5            241.5
+core_clk    SS      318.4            294.1            372.6
+core_clk    TT      239.5            220.4            287.4
+core_clk    FF      196.5            179.1            241.5
 pma_clk     SS      179.5            166.8            186.6
 pma_clk     TT      130.9            122.0            134.1
 pma_clk     FF      105.1            97.9             108.2
@@ -459,10 +461,9 @@ Item                               State
 Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
-core_clk insertion delay, skew     372.6 ps and 87.1 ps at SS against 350
-                                   and 80 (run R8; TT and FF pass); the top
-                                   must balance to the figures of
-                                   section 5.2
+core_clk insertion delay           372.6 ps at SS against 350 (runs R8 to
+                                   R10b; TT and FF pass); the top must
+                                   balance to the figures of section 5.2
 Clock trunks off M5-M6             2,386 router segments on M2 to M4 beside
-                                   trunk pins (rule report, run R8)
+                                   trunk pins (rule report, runs R8 to R10b)
 =================================  ==========================================

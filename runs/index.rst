@@ -25,25 +25,31 @@ R7     a067881     clean make signoff             +18.7        0          +1.9  
 R8     e71a26a     R7 build, tree design 4        +11.2        0          +3.9      0          0          5,973 cells  ``closure-r7.rst``
 R9     3b095f3     clean make signoff             +11.2        0          +3.9      0          0          5,973 cells  ``closure-r9.rst``
 R9b    56bd90a     R9 build, sign-off steps       +11.2        0          +3.9      0          0          5,973 cells  ``closure-r9.rst``
+R10    adbf4cc     clean make signoff             +11.2        0          +3.9      0          0          5,973 cells  ``closure-r10.rst``
+R10b   ff38d04     R10 build, eco_final stage     +11.3        0          +3.9      0          0          5,973 cells  ``closure-r10.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
-Run R9 is the current database: a clean ``make signoff`` on commit
-3b095f3 with an empty build folder, whose final DEF is byte for byte
-run R8's, so R8's figures hold for it (``closure-r9.rst``). It ended in
-SIGNOFF OPEN with 28 checks passing and only rtl open. Run R9b ran the
-project's reports and the sign-off run again in R9's build on commit
-56bd90a, which lists the registers that synthesis merges or copies under
-``[[retimed]]`` and changes no stage input: SIGNOFF PASS, 29 checks
-passing. The project's clock report (core_clk at SS) and rule report
-still fail, so ``make signoff`` fails.
+Run R10b is the current database: run R10, a clean ``make signoff`` on
+commit adbf4cc with an empty build folder (SIGNOFF PASS, 29 checks; its
+final DEF is byte for byte R9's), continued on commit ff38d04 from the
+``eco_final`` stage on, which slows core_clk's early clock leaves into the
+skew window (``closure-r10.rst``). R10b: SIGNOFF PASS, 29 checks; core_clk's skew
+at SS passes at 78.5 ps. The project's clock report (insertion delay,
+core_clk at SS) and rule report still fail, so ``make signoff`` fails.
+Run R9 was a clean ``make signoff`` on commit 3b095f3, whose final DEF is
+byte for byte run R8's (``closure-r9.rst``); it ended in SIGNOFF OPEN with
+only rtl open, and run R9b, the reports and the sign-off run again in R9's
+build on commit 56bd90a (the ``[[retimed]]`` entries), in SIGNOFF PASS.
 Run R8 was run R7, a clean ``make signoff`` on commit a067881,
 continued on commit e71a26a (tree design 4) from the tree stage on
 (``closure-r7.rst``); R7's figures equal R6b's figure for figure.
-The stages up to placement of R6 to R9 ran the scripts of R5 (R6's placed
+The stages up to placement of R6 to R10b ran the scripts of R5 (R6's placed
 DEF and synthesized netlist are byte for byte R5's, and R7 reproduced
 R6b's figures), so the placement figures below hold for them too. The
-figures that the sign-off run records, now R9b's, are in
-``signoff.csv``, and ``routed.png`` is R8's routed layout, which R9 repeats.
+figures that the sign-off run records, now R10b's, are in
+``signoff.csv``, and ``routed.png`` is R8's routed layout, which R9 and R10
+repeat; R10b differs from it in 14 clock cells' masters, the fill, and the
+nets that its last repair stage rerouted.
 
 Run R5 was a clean ``make signoff`` on commit 0633142.
 Its placed timing at SS was +117.8 ps on core_clk and +316.5 ps on pma_clk.
@@ -62,8 +68,8 @@ sign-off run. Run R3 repeated the full sign-off
 on it with the configuration of commit 5a36274 (the removed ingress register
 named under ``[[retimed]]``) and ended in SIGNOFF OPEN: 25 checks pass, and
 ir, slack, clocks and electrical fail with every failing item in
-``signoff/pending``. In the table, the WNS of runs R1 to R9b is the sign-off
+``signoff/pending``. In the table, the WNS of runs R1 to R10b is the sign-off
 setup slack at SS with extracted parasitics, and Hold the worst hold slack
 over the corners. Their DRC column is the router's count. The sign-off DRC
-and LVS decks passed in R1 to R3 and R5 to R9b, and R4's DRC findings are in
+and LVS decks passed in R1 to R3 and R5 to R10b, and R4's DRC findings are in
 its record.

@@ -10,54 +10,52 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The sign-off command gives **SIGNOFF PASS** (run R9b, commit 56bd90a:
-29 checks pass), but three targets that the project's own reports measure
-are missed: core_clk's insertion delay and skew at SS, and clock-trunk
-segments off M5-M6 (below), so `make signoff` fails. The database is run
-R9, a clean `make signoff` from an empty build folder on commit 3b095f3
-(SIGNOFF OPEN, rtl open), whose final DEF is byte for byte run R8's. R9b
-is `make signoff` on commit 56bd90a in R9's build: that commit lists under
-`[[retimed]]` the registers that synthesis merges into equal ones or
-copies, as the rtl check's note asks, and changes no stage input, so no
-stage was redone and only the reports and the sign-off run ran again. A
-clean `make signoff` of 56bd90a itself has not been run. The rtl rows,
-once thought to be the tool's, were this missing configuration.
-Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The
-open items are listed below with their figures.
+The sign-off command gives **SIGNOFF PASS** on a clean `make signoff`
+(run R10, commit adbf4cc, empty build folder: 29 checks pass), and again in
+run R10b (commit ff38d04, which adds the skew step to the last repair
+stage and redid that stage and all after it in R10's build). Two targets
+that the project's own reports measure are still missed: core_clk's
+insertion delay at SS, and clock-trunk segments off M5-M6 (below), so
+`make signoff` fails and the block is not signed off. core_clk's skew
+passes since R10b. The database is R10b's; a clean `make signoff` of
+ff38d04 itself has not been recorded. Release 1.0 (tag `v1.0`) remains the
+hand-off of run R5's database. The open items are listed below with their
+figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R9 and R9b are recorded in `runs/closure-r9.rst`, R7 and
-R8 in `runs/closure-r7.rst`, R6 and R6b in `runs/closure-r6.rst`, R5 in
-`runs/closure-r5.rst`. R9's final database repeats R8's byte for byte in
-its DEF, so R8's figures are R9's.
+`runs/index.rst`. R10 and R10b are recorded in `runs/closure-r10.rst`, R9
+and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
+and R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. The final
+DEFs of R9 and R10 repeat R8's byte for byte, so R8's figures are theirs.
+R10b changed only the last repair stage and what follows it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R8, R9 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R8, R9 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R8, R9 |
-| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8, R9 |
-| SRAM macros | 12 | 12 | R8, R9 |
-| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R8, R9 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R8, R9 |
-| Setup, func, SS / TT / FF | no negative slack | +11.2 / +217.7 / +324.5 ps; shift +5,673.6 ps at SS | R8, R9 |
-| Hold, func, SS / TT / FF | no negative slack | +30.8 / +18.8 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]) | R8, R9 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.3 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R8, R9 |
-| Skew, core_clk / pma_clk | at most 80 ps | 87.1 ps (**miss**; TT 73.1 and FF 66.0 ps pass; R7 139.8 ps) / 19.8 ps at SS | R8, R9 |
-| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R8, R9 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R8, R9 |
-| SLVT share | at most 28% | 1.48% (the clock gates are SLVT since R8) | R8, R9 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R8, R9 |
-| Global-route overflow, router DRC | none | 0, 0 | R8, R9 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R8, R9 |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R9b |
-| Rule report | clean | 2,386 clock-trunk segments off M5-M6 (**miss**; R7 2,468); padding and M7 tracks clean in the database and the LEF | R8, R9 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R8, R9 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R8, R9 |
-| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R8, R9 |
-| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R8, R9 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R10, R10b |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R10, R10b |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R10, R10b |
+| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 to R10b |
+| SRAM macros | 12 | 12 | R10, R10b |
+| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10, R10b |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10, R10b |
+| Setup, func, SS / TT / FF | no negative slack | +11.3 / +217.7 / +324.5 ps; shift +5,673.7 ps at SS (R10: +11.2 at SS) | R10b |
+| Hold, func, SS / TT / FF | no negative slack | +20.0 / +13.0 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]; R10: +30.8 / +18.8 / +3.9) | R10b |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.4 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R10b |
+| Skew, core_clk / pma_clk | at most 80 ps | 78.5 ps, pass (294.1 to 372.6 ps; TT 67.1 and FF 62.4 ps; R10 87.1 ps, R7 139.8 ps) / 19.8 ps at SS | R10b |
+| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10, R10b |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R10, R10b |
+| SLVT share | at most 28% | 1.45% (the clock gates are SLVT since R8, but for 12 that the skew step slows; R10 1.48%) | R10b |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10, R10b |
+| Global-route overflow, router DRC | none | 0, 0 | R10, R10b |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10, R10b |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10, R10b |
+| Rule report | clean | 2,384 clock-trunk segments off M5-M6 (**miss**; R10 2,386, R7 2,468); padding and M7 tracks clean in the database and the LEF | R10b |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10, R10b |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10, R10b |
+| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10, R10b |
+| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R10, R10b |
 
 ## RTL freeze
 
@@ -72,43 +70,57 @@ Closed: the specification, the reference model and base-matrix generator, the
 RTL and its testbench (every run passes, with coverage and mutants), the
 constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
-hold at every corner (runs R6 to R9), clock-pin slew (runs R6 to R9), signal
-slew (runs R6b to R9), the RTL against the final netlist (run R9b), the
-hand-off views with their read-back, and the project's scan shift, reset,
-Vt share and floorplan checks.
+hold at every corner (runs R6 to R10b), clock-pin slew (runs R6 to R10b),
+signal slew (runs R6b to R10b), core_clk's skew (run R10b), the RTL against
+the final netlist (runs R9b to R10b), the hand-off views with their
+read-back, and the project's scan shift, reset, Vt share and floorplan
+checks.
 
 Open, each in `signoff/pending` with its figure:
 
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- core_clk misses its insertion delay (372.6 ps) and skew (87.1 ps) at SS
-  after routing (runs R8 and R9); TT and FF pass both. `make clock_nets` shows
+- core_clk misses its insertion delay at SS after routing: 372.6 ps against
+  350 (runs R8 to R10b); TT and FF pass. The figure counts from the clock
+  source, so it holds the 44.9 ps by which the specified BUFx2 driver brings
+  the edge to the pin, and the 5% late derate. `make clock_nets` shows
   what limits it: the tree's leaf buffers reach the latest clock gates at
   309 to 326 ps after six buffer levels, and a gate or a free register's
   buffer adds 30 to 45 ps, so the latest sinks (a lane 1 gate copy whose
   four registers lie on 55 um of M2 and M3, and two accumulator macros at
-  362 to 364 ps) pass 350 ps. Five tree designs were tried: the stock
+  362 to 364 ps) pass 350 ps. Six tree designs were tried: the stock
   builder with SLVT buffers and a port buffer (runs R1 and R2, 441 ps and
-  158 ps), copied clock gates that each drive their cluster (run R4,
+  158 ps of skew), copied clock gates that each drive their cluster (run R4,
   448 ps and 176 ps), the same gates sized by their routed load (runs R5
   to R7, 421.5 ps and 139.8 ps), one tree for the gates and the free
   registers with a fanout limit of 8 and SLVT gates (run R8, 372.6 ps and
-  87.1 ps), chosen from seven trials judged at global route, and that tree
+  87.1 ps), chosen from seven trials judged at global route; that tree
   without its two-way levels, then balanced level by level by cell choice
   on a global route (`runs/closure-r9/tree-trials-5.txt`: 345.3 ps with
   91.8 ps of skew, then 388.0 ps with 82.2 ps, both at global route, so
-  neither went on to routing). Taking levels out shortens the tree but
-  unbalances its wires; the balancing could only slow early branches, so
-  it raised the mean. A scripted trunk in place of the builder's upper
-  levels is not built.
-- The rule report counts 2,386 clock-trunk segments off M5-M6 (runs R8
-  and R9; R7 2,468), where the detailed router reaches trunk pins over M2 to M4.
-- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 and R9, into
+  neither went on to routing); and that tree with the root behind the port
+  buffer taken out (`runs/closure-r10/tree-trial-6.txt`: 377.9 ps at
+  global route against 368.0 ps for design 4). Taking levels out shortens
+  the tree but unbalances its wires; the balancing could only slow early
+  branches, so it raised the mean. A scripted trunk in place of the
+  builder's upper levels is not built. The skew, 87.1 ps in R8 to R10,
+  passes at 78.5 ps since the last repair stage slows the early leaves
+  (run R10b, `runs/closure-r10.rst`); that step cannot lower the latest
+  sink.
+- The rule report counts 2,384 clock-trunk segments off M5-M6 (run R10b;
+  R8 to R10 2,386, R7 2,468), where the detailed router reaches trunk pins
+  over M2 to M4.
+- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 to R10b, into
   a lane 1 accumulator macro's `wdata_in[36]` (R7 and R6b +1.9 ps, R6
-  +11.3 ps). The last
-  repair stage, `eco_final`, fixes slew and does not look at hold, and a
-  flat top level can read hold a few picoseconds worse than the block alone.
+  +11.3 ps). The last repair stage, `eco_final`, fixes slew and slows
+  early clock leaves only where hold keeps 6 ps, and does not repair hold;
+  a flat top level can read hold a few picoseconds worse than the block
+  alone.
+- Weakness, not a miss: the skew step drives four egress FIFO write-pointer
+  registers from an HB1xp67 delay buffer, whose clock slew is 59.9 ps at
+  SS against the step's 60 ps (38.4 ps at TT against sign-off's 60 ps);
+  the skew passes by 1.5 ps.
 - Weakness, not a miss: the rtl check's pass rests in part on random
   runs (624 of 18,632 compare points, downstream of the registers listed
   under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
@@ -160,7 +172,7 @@ starts with 'tool:' and names the stand-in; at present there is none.
 | `make timing_placed` | floorplan, power grid, scan, placement and placed timing |
 | `make grid_report` | static drop estimate of the power grid on the placed database |
 | `make views` | the hand-off views into `build/views/`, with their read-back |
-| `make eco`, `make eco_final` | the timing ECO on the routed database, then the last slew, capacitance and fanout repair on the ECO's own parasitics |
+| `make eco`, `make eco_final` | the timing ECO on the routed database, then, on the ECO's own parasitics, core_clk's early clock leaves slowed into the skew window and the last slew, capacitance and fanout repair |
 | `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
 | `make signoff` | every stage to GDS, then the project's reports, the views and the full `signoff run` |
 
