@@ -462,8 +462,9 @@ Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
 core_clk insertion delay           372.6 ps at SS against 350 (runs R8 to
-                                   R10b; TT and FF pass); the top must
+                                   R11; TT and FF pass); the top must
                                    balance to the figures of section 5.2
-Clock trunks off M5-M6             2,386 router segments on M2 to M4 beside
-                                   trunk pins (rule report, runs R8 to R10b)
+Clock trunks off M5-M6             2,384 router segments on M2 to M4 beside
+                                   trunk pins (rule report, runs R10b and
+                                   R11; 2,386 in R8 to R10)
 =================================  ==========================================

@@ -1,6 +1,6 @@
-=========================================================================
-Runs R10 and R10b: the clean make signoff, and the skew step at eco_final
-=========================================================================
+===========================================================================
+Runs R10, R10b and R11: clean make signoffs, and the skew step at eco_final
+===========================================================================
 
 Run R10 is ``make signoff THREADS=8`` on a fresh clone of commit adbf4cc
 with an empty build folder, signoff 1.6d. It started at 21:12 and ended
@@ -12,6 +12,10 @@ ff38d04, which adds the skew step below to ``flow/eco_final.tcl``. make's
 content stamps redid ``eco_final`` and every stage after it (finish, the
 views, the project's reports and the sign-off run); the stages up to the
 ECO are R10's. It ran from 23:46 to 00:41 (55 minutes 39 seconds).
+
+Run R11 is ``make signoff THREADS=8`` on a fresh clone of commit ff38d04
+with an empty build folder. It started at 23:21 and ended at 02:02
+(161 minutes 17 seconds), beside R10, R10b and a CI run on the same 15 cores.
 
 Verdicts
 ========
@@ -34,11 +38,18 @@ two). Hold slack fell at SS from +30.8 to +20.0 ps and at TT from +18.8
 to +13.0 ps, on registers whose clock the step delays, and stayed +3.9 ps
 at FF; setup at SS rose from +11.24 to +11.25 ps. The sign-off run's own
 core_clk skew figure went from 82.0 to 73.9 ps. Power 91.6 mW and IR
-drop (1.10% / 1.01%) are unchanged at the precision given. Scan shift, reset simulation, Vt share (SLVT
-1.45%), floorplan check, views and view cases pass.
+drop (1.10% / 1.01%) are unchanged at the precision given. Scan shift,
+reset simulation, Vt share (SLVT 1.45%), floorplan check, views and view
+cases pass.
+
+R11: SIGNOFF PASS, 29 checks pass (``closure-r10/signoff-summary-r11.txt``).
+Its final DEF is byte for byte R10b's, so R10b's figures are R11's; its
+clock report and rule report give R10b's figures, and the make target fails
+on them as in R10b. Scan shift, reset simulation, Vt share (SLVT 1.45%),
+floorplan check, views and view cases pass.
 
 ===============================  ==========================================
-Figure                           R10 (= R9) / R10b
+Figure                           R10 (= R9) / R10b (= R11)
 ===============================  ==========================================
 Setup, func, SS / TT / FF        +11.2 / +217.7 / +324.5 ps; R10b +11.3 / +217.7 / +324.5 ps
 Hold, func, SS / TT / FF         +30.8 / +18.8 / +3.9 ps; R10b +20.0 / +13.0 / +3.9 ps
@@ -118,8 +129,9 @@ delay stays in ``signoff/pending`` after six designs.
 Files
 =====
 
-``closure-r10/signoff-summary-r10.txt``, ``closure-r10/signoff-summary-r10b.txt``:
-each check's line of the two sign-off runs. ``closure-r10/clock-routed-r10b.txt``:
+``closure-r10/signoff-summary-r10.txt``, ``closure-r10/signoff-summary-r10b.txt``,
+``closure-r10/signoff-summary-r11.txt``: each check's line of the three
+sign-off runs. ``closure-r10/clock-routed-r10b.txt``:
 ``flow/clock_report.tcl`` in R10b's ``make signoff`` (R10's equals
 ``closure-r9/clock-routed-r9.txt``). ``closure-r10/leaf-steps-r10b.txt``: the
 skew step's lines in R10b's ``eco_final`` log. ``closure-r10/tree-trial-6.txt``

@@ -27,14 +27,17 @@ R9     3b095f3     clean make signoff             +11.2        0          +3.9  
 R9b    56bd90a     R9 build, sign-off steps       +11.2        0          +3.9      0          0          5,973 cells  ``closure-r9.rst``
 R10    adbf4cc     clean make signoff             +11.2        0          +3.9      0          0          5,973 cells  ``closure-r10.rst``
 R10b   ff38d04     R10 build, eco_final stage     +11.3        0          +3.9      0          0          5,973 cells  ``closure-r10.rst``
+R11    ff38d04     clean make signoff             +11.3        0          +3.9      0          0          5,973 cells  ``closure-r10.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
-Run R10b is the current database: run R10, a clean ``make signoff`` on
-commit adbf4cc with an empty build folder (SIGNOFF PASS, 29 checks; its
-final DEF is byte for byte R9's), continued on commit ff38d04 from the
-``eco_final`` stage on, which slows core_clk's early clock leaves into the
-skew window (``closure-r10.rst``). R10b: SIGNOFF PASS, 29 checks; core_clk's skew
-at SS passes at 78.5 ps. The project's clock report (insertion delay,
+Run R11, a clean ``make signoff`` of commit ff38d04 with an empty build
+folder, gave SIGNOFF PASS with 29 checks, and its final DEF is byte for
+byte R10b's; it is the current database. Run R10b was run R10, a clean
+``make signoff`` on commit adbf4cc with an empty build folder (SIGNOFF
+PASS, 29 checks; its final DEF is byte for byte R9's), continued on
+commit ff38d04 from the ``eco_final`` stage on, which slows core_clk's
+early clock leaves into the skew window (``closure-r10.rst``). R10b:
+SIGNOFF PASS, 29 checks; core_clk's skew at SS passes at 78.5 ps. The project's clock report (insertion delay,
 core_clk at SS) and rule report still fail, so ``make signoff`` fails.
 Run R9 was a clean ``make signoff`` on commit 3b095f3, whose final DEF is
 byte for byte run R8's (``closure-r9.rst``); it ended in SIGNOFF OPEN with

@@ -10,15 +10,14 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The sign-off command gives **SIGNOFF PASS** on a clean `make signoff`
-(run R10, commit adbf4cc, empty build folder: 29 checks pass), and again in
-run R10b (commit ff38d04, which adds the skew step to the last repair
-stage and redid that stage and all after it in R10's build). Two targets
-that the project's own reports measure are still missed: core_clk's
-insertion delay at SS, and clock-trunk segments off M5-M6 (below), so
-`make signoff` fails and the block is not signed off. core_clk's skew
-passes since R10b. The database is R10b's; a clean `make signoff` of
-ff38d04 itself has not been recorded. Release 1.0 (tag `v1.0`) remains the
+The sign-off command gives **SIGNOFF PASS** on a clean `make signoff` of
+commit ff38d04 (run R11, empty build folder: 29 checks pass), as it did on
+adbf4cc (run R10) and in run R10b (ff38d04's skew step on R10's build,
+whose final DEF R11 repeats byte for byte). Two targets that the project's
+own reports measure are still missed: core_clk's insertion delay at SS,
+and clock-trunk segments off M5-M6 (below), so `make signoff` fails and
+the block is not signed off. core_clk's skew passes since R10b. The
+database is R11's. Release 1.0 (tag `v1.0`) remains the
 hand-off of run R5's database. The open items are listed below with their
 figures.
 
@@ -29,33 +28,34 @@ Each measured figure names the run that gave it. Runs are listed in
 and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
 and R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. The final
 DEFs of R9 and R10 repeat R8's byte for byte, so R8's figures are theirs.
-R10b changed only the last repair stage and what follows it.
+R10b changed only the last repair stage and what follows it, and R11's
+final DEF repeats R10b's byte for byte, so R10b's figures are R11's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R10, R10b |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R10, R10b |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R10, R10b |
-| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 to R10b |
-| SRAM macros | 12 | 12 | R10, R10b |
-| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10, R10b |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10, R10b |
-| Setup, func, SS / TT / FF | no negative slack | +11.3 / +217.7 / +324.5 ps; shift +5,673.7 ps at SS (R10: +11.2 at SS) | R10b |
-| Hold, func, SS / TT / FF | no negative slack | +20.0 / +13.0 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]; R10: +30.8 / +18.8 / +3.9) | R10b |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.4 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R10b |
-| Skew, core_clk / pma_clk | at most 80 ps | 78.5 ps, pass (294.1 to 372.6 ps; TT 67.1 and FF 62.4 ps; R10 87.1 ps, R7 139.8 ps) / 19.8 ps at SS | R10b |
-| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10, R10b |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R10, R10b |
-| SLVT share | at most 28% | 1.45% (the clock gates are SLVT since R8, but for 12 that the skew step slows; R10 1.48%) | R10b |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10, R10b |
-| Global-route overflow, router DRC | none | 0, 0 | R10, R10b |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10, R10b |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10, R10b |
-| Rule report | clean | 2,384 clock-trunk segments off M5-M6 (**miss**; R10 2,386, R7 2,468); padding and M7 tracks clean in the database and the LEF | R10b |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10, R10b |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10, R10b |
-| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10, R10b |
-| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R10, R10b |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R10 to R11 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R10 to R11 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R10 to R11 |
+| Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 to R11 |
+| SRAM macros | 12 | 12 | R10 to R11 |
+| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10 to R11 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10 to R11 |
+| Setup, func, SS / TT / FF | no negative slack | +11.3 / +217.7 / +324.5 ps; shift +5,673.7 ps at SS (R10: +11.2 at SS) | R10b, R11 |
+| Hold, func, SS / TT / FF | no negative slack | +20.0 / +13.0 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]; R10: +30.8 / +18.8 / +3.9) | R10b, R11 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.4 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R10b, R11 |
+| Skew, core_clk / pma_clk | at most 80 ps | 78.5 ps, pass (294.1 to 372.6 ps; TT 67.1 and FF 62.4 ps; R10 87.1 ps, R7 139.8 ps) / 19.8 ps at SS | R10b, R11 |
+| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10 to R11 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R10 to R11 |
+| SLVT share | at most 28% | 1.45% (the clock gates are SLVT since R8, but for 12 that the skew step slows; R10 1.48%) | R10b, R11 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10 to R11 |
+| Global-route overflow, router DRC | none | 0, 0 | R10 to R11 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10 to R11 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10 to R11 |
+| Rule report | clean | 2,384 clock-trunk segments off M5-M6 (**miss**; R10 2,386, R7 2,468); padding and M7 tracks clean in the database and the LEF | R10b, R11 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10 to R11 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10 to R11 |
+| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10 to R11 |
+| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R10 to R11 |
 
 ## RTL freeze
 
@@ -70,9 +70,9 @@ Closed: the specification, the reference model and base-matrix generator, the
 RTL and its testbench (every run passes, with coverage and mutants), the
 constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
-hold at every corner (runs R6 to R10b), clock-pin slew (runs R6 to R10b),
-signal slew (runs R6b to R10b), core_clk's skew (run R10b), the RTL against
-the final netlist (runs R9b to R10b), the hand-off views with their
+hold at every corner (runs R6 to R11), clock-pin slew (runs R6 to R11),
+signal slew (runs R6b to R11), core_clk's skew (runs R10b and R11), the RTL against
+the final netlist (runs R9b to R11), the hand-off views with their
 read-back, and the project's scan shift, reset, Vt share and floorplan
 checks.
 
@@ -82,7 +82,7 @@ Open, each in `signoff/pending` with its figure:
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
 - core_clk misses its insertion delay at SS after routing: 372.6 ps against
-  350 (runs R8 to R10b); TT and FF pass. The figure counts from the clock
+  350 (runs R8 to R11); TT and FF pass. The figure counts from the clock
   source, so it holds the 44.9 ps by which the specified BUFx2 driver brings
   the edge to the pin, and the 5% late derate. `make clock_nets` shows
   what limits it: the tree's leaf buffers reach the latest clock gates at
@@ -106,12 +106,12 @@ Open, each in `signoff/pending` with its figure:
   branches, so it raised the mean. A scripted trunk in place of the
   builder's upper levels is not built. The skew, 87.1 ps in R8 to R10,
   passes at 78.5 ps since the last repair stage slows the early leaves
-  (run R10b, `runs/closure-r10.rst`); that step cannot lower the latest
+  (runs R10b and R11, `runs/closure-r10.rst`); that step cannot lower the latest
   sink.
-- The rule report counts 2,384 clock-trunk segments off M5-M6 (run R10b;
+- The rule report counts 2,384 clock-trunk segments off M5-M6 (runs R10b and R11;
   R8 to R10 2,386, R7 2,468), where the detailed router reaches trunk pins
   over M2 to M4.
-- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 to R10b, into
+- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 to R11, into
   a lane 1 accumulator macro's `wdata_in[36]` (R7 and R6b +1.9 ps, R6
   +11.3 ps). The last repair stage, `eco_final`, fixes slew and slows
   early clock leaves only where hold keeps 6 ps, and does not repair hold;
