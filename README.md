@@ -24,7 +24,7 @@ figures.
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R10 and R10b are recorded in `runs/closure-r10.rst`, R9
+`runs/index.rst`. R10, R10b and R11 are recorded in `runs/closure-r10.rst`, R9
 and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
 and R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. The final
 DEFs of R9 and R10 repeat R8's byte for byte, so R8's figures are theirs.
