@@ -8,7 +8,8 @@
 # reached 0.3202 ns of slew at SS against the limit of 0.32. This stage
 # extracts the ECO's database, slows core_clk's early clock leaves into the
 # skew window (below), repairs slew, capacitance and fanout with the
-# margins of the ECO, and reroutes what it changed in the same way.
+# margins of the ECO, repairs hold to the block's margin for the top level,
+# and reroutes what it changed in the same way.
 
 set stage_input build/pnr/6_eco.odb
 set corners     {slow fast}
@@ -221,6 +222,25 @@ global_route -start_incremental
 set count [slow_early_leaves $leaf_clock $leaf_latest $leaf_floor $leaf_margin $leaf_hold $leaf_setup $leaf_slew size_steps]
 puts "eco_final.tcl: $count early $leaf_clock leaf drivers to a smaller cell"
 repair_design -slew_margin 10 -cap_margin 10
+
+# ------------------------------------------------------------------------------
+# Hold margin for the top level
+# ------------------------------------------------------------------------------
+
+# The ECO repairs hold to 15 ps on its estimates, but its reroute takes some
+# of that back: in run R11 this stage read +3.9 ps at the fast corner on the
+# ECO's extracted database (into lane 1's second accumulator macro, and from
+# the ingress ports), and sign-off read the same. A top level's flat timing
+# read hold inside a block 4 to 6 ps worse than the block alone ('signoff
+# help closing'), so the block keeps 6 ps. Hold is repaired here on this
+# stage's own parasitics to 10 ps, which leaves 4 ps for the reroute of the
+# new buffers' nets; the setup margin of the ECO holds.
+set final_hold_margin  10.0
+set final_setup_margin 10.0
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $final_hold_margin -setup_margin $final_setup_margin \
+  -max_buffer_percent 2 -verbose
+set_dont_use $delay_cells
 
 # ------------------------------------------------------------------------------
 # Legalization and reroute of the new and resized cells
