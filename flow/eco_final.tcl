@@ -6,10 +6,12 @@
 # the nets that it changes, then reroutes them and their neighbours. A net
 # rerouted so can come out slower than its estimate: in run R6 one pin
 # reached 0.3202 ns of slew at SS against the limit of 0.32. This stage
-# extracts the ECO's database, slows core_clk's early clock leaves into the
-# skew window (below), repairs slew, capacitance and fanout with the
-# margins of the ECO, repairs hold to the block's margin for the top level,
-# and reroutes what it changed in the same way.
+# extracts the ECO's database, makes the buffers above core_clk's latest
+# sinks stronger to bring the latest sink within the insertion limit, slows
+# the early clock leaves into the skew window (below), repairs slew,
+# capacitance and fanout with the margins of the ECO, repairs hold to the
+# block's margin for the top level, and reroutes what it changed in the
+# same way.
 
 set stage_input build/pnr/6_eco.odb
 set corners     {slow fast}
@@ -190,6 +192,157 @@ proc slow_early_leaves {clock latest floor margin hold_margin setup_margin slew_
   return $changed
 }
 
+# ------------------------------------------------------------------------------
+# Late clock branches
+# ------------------------------------------------------------------------------
+
+# In runs R8 to R11 core_clk's latest sink at SS arrived at 372.6 ps against
+# the specification's 350, with 484 sinks after 340 ps, the latest of them
+# below the tree's west half (a listing of each late sink's buffers on run
+# R11's parasitics). The tree builder made the buffers of that path BUFx8
+# and BUFx12, and in a trial on R11's database each one of them as BUFx16f
+# took 5 to 9 ps off the latest sink. Each buffer above a
+# sink later than the target, root first, steps up its drive while the
+# latest sink comes earlier by at least 0.5 ps, setup (slow corner) stays
+# within its margin or no worse than before, hold (fast corner) stays
+# positive, since the hold repair below restores its margin, and the worst
+# sink's clock slew stays within 60 ps or 1 ps of its value before (60.5 ps
+# at the slow corner on run R11's database, 49.4 ps at the typical one,
+# where the limit is 60); else the step is undone. A bigger cell changes its
+# footprint, so these steps come after the snapshot and are legalized and
+# rerouted with the repair's cells.
+proc drive_steps {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return {} }
+  foreach ladder {{BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}} {
+    set rung [lsearch -exact $ladder $base]
+    if {$rung < 0} continue
+    return [lmap bigger [lrange $ladder [expr {$rung + 1}] end] {expr {"${bigger}_ASAP7_75t_$vt"}}]
+  }
+  return {}
+}
+
+# The buffers between the clock port and each pin, with their depth
+proc buffers_above {pins} {
+  set above [dict create]
+  foreach pin $pins {
+    set depth 0
+    set current $pin
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction==output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      # A clock gate is followed up from its clock pin
+      if {[llength $input] > 1} {
+        set input [get_pins -quiet -of_objects $cell -filter "direction==input&&name==CLK"]
+      }
+      if {[llength $input] != 1} break
+      dict set above [get_full_name $cell] $depth
+      set current $input
+      incr depth
+    }
+  }
+  # Root first: the depth counted from the sink is largest at the root
+  set order {}
+  dict for {name depth} $above { lappend order [list $name $depth] }
+  lmap entry [lsort -integer -decreasing -index 1 $order] {lindex $entry 0}
+}
+
+proc clock_slew {sinks} {
+  set worst 0.0
+  foreach pin $sinks { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  return $worst
+}
+
+proc speed_late_branches {clock target setup_margin hold_margin slew_limit} {
+  set sinks [clock_sinks $clock]
+  set late {}
+  foreach pin $sinks {
+    if {[sink_arrival $pin] > $target} { lappend late $pin }
+  }
+  set latest [latest_sink $clock]
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  set slew  [clock_slew $sinks]
+  puts [format "eco_final.tcl: %s latest sink %.1f ps, %d sinks after %.1f ps, setup %.1f, hold %.1f, clock slew %.1f ps" \
+    $clock $latest [llength $late] $target $setup $hold $slew]
+  set changed 0
+  foreach name [buffers_above $late] {
+    if {$latest <= $target} break
+    set cell [get_cells $name]
+    set start [get_property $cell ref_name]
+    set master $start
+    foreach bigger [drive_steps $start] {
+      set candidate [lindex [get_lib_cells -quiet */$bigger] 0]
+      if {$candidate eq ""} break
+      replace_cell $cell $candidate
+      set new_latest [latest_sink $clock]
+      set new_setup  [sta::worst_slack -max]
+      set new_hold   [sta::worst_slack -min]
+      set new_slew   [clock_slew $sinks]
+      set reason ""
+      if {$new_latest > $latest - 0.5} {
+        set reason [format "latest sink %.1f ps" $new_latest]
+      } elseif {$new_setup < min($setup_margin, $setup)} {
+        set reason [format "setup %.1f ps" $new_setup]
+      } elseif {$new_hold < min($hold_margin, $hold)} {
+        set reason [format "hold %.1f ps" $new_hold]
+      } elseif {$new_slew > max($slew_limit, $slew + 1.0)} {
+        set reason [format "clock slew %.1f ps" $new_slew]
+      }
+      if {$reason ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts "eco_final.tcl: $name as $bigger undone: $reason"
+        break
+      }
+      set master  $bigger
+      set latest  $new_latest
+      set setup   $new_setup
+      set hold    $new_hold
+      set slew    $new_slew
+    }
+    if {$master ne $start} {
+      incr changed
+      puts [format "eco_final.tcl: %-40s %s -> %s, latest sink %.1f ps, setup %.1f, hold %.1f ps" \
+        $name $start $master $latest $setup $hold]
+    }
+  }
+  puts [format "eco_final.tcl: %d %s tree buffers made stronger, latest sink %.1f ps" $changed $clock $latest]
+  return $changed
+}
+
+# The snapshot is taken before any step. A step of threshold voltage alone
+# keeps the cell's footprint and pins, so such a cell is entered in the
+# snapshot with its new master (rebase_vt_steps below), and keeps its place
+# and wires. Bigger and smaller cells are legalized and rerouted with the
+# repair's cells.
+set snapshot [eco_snapshot]
+
+proc rebase_vt_steps {snapshot} {
+  lassign $snapshot before nets_of
+  dict for {name entry} $before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    set old [lindex $entry 0]
+    if {$master eq $old} continue
+    regsub {_ASAP7_75t_(SL|L|R)$} $old {} old_base
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} new_base
+    if {$old_base eq $new_base && [lrange $entry 1 end] eq [$inst getLocation]} {
+      dict set before $name [list $master {*}[lrange $entry 1 end]]
+    }
+  }
+  list $before $nets_of
+}
+
+remove_fillers
+global_route -start_incremental
+
+# The target keeps 5 ps to the specification's 350 ps for the reroute that
+# follows and the extraction of the final database.
+set branch_target 345.0
+speed_late_branches core_clk $branch_target 20.0 0.0 60.0
+
 # The hold margin is 6 ps, the most by which a top level's flat timing read
 # hold inside a block worse than the block alone ('signoff help closing');
 # the setup margin is 20 ps. The window keeps 2 ps to the limit for the
@@ -208,15 +361,7 @@ puts [format "eco_final.tcl: %s latest sink %.1f ps, leaves below %.1f ps are sl
   $leaf_clock $leaf_latest $leaf_floor]
 set count [slow_early_leaves $leaf_clock $leaf_latest $leaf_floor $leaf_margin $leaf_hold $leaf_setup $leaf_slew vt_steps]
 puts "eco_final.tcl: $count early $leaf_clock leaf drivers to a slower threshold voltage"
-
-# The snapshot is taken after the threshold-voltage steps, which keep each
-# cell's footprint and pins, so that their nets keep their wires. The
-# smaller cells below come after the incremental global route has started,
-# and are legalized and rerouted with the repair's cells.
-set snapshot [eco_snapshot]
-
-remove_fillers
-global_route -start_incremental
+set snapshot [rebase_vt_steps $snapshot]
 
 # Early clock leaves still before the window, slowed by a smaller cell
 set count [slow_early_leaves $leaf_clock $leaf_latest $leaf_floor $leaf_margin $leaf_hold $leaf_setup $leaf_slew size_steps]
