@@ -82,7 +82,11 @@ LVS.
 The timing models hold no derate, because the model writer sets derates aside
 while it measures, so the chip must derate each instance of the block. The
 block is signed off with 5% on cells and nets and 10% on the macros. Only mode
-func has timing models. Mode shift is covered by its SDC file.
+func has timing models. Mode shift is covered by its SDC file. Inside the
+block, hold keeps at least 6 ps beyond the 8 ps uncertainty at every corner
+(+9.6 ps at FF in runs R14 and R15), the most by which a flat top-level
+timing run has been seen to read a block's internal hold worse than the
+block alone.
 
 In the SDC files each port delay counts from the clock pin of one register
 (``-reference_pin``), picked at the mean clock arrival of the slow corner.
@@ -244,7 +248,7 @@ or frequency relation between the two clocks.
 
 The insertion delay of each clock, from its pin to the register and macro
 clock pins, is given below for balancing the chip's clock tree. The figures
-are measured on the routed database of run R10b with the sign-off constraints, so
+are measured on the routed database of run R14 (repeated by run R15) with the sign-off constraints, so
 the SS figures carry the 5% late derate, and they count from the clock source
 through the specified BUFx2 driver (44.9 ps to the core_clk pin at SS). The
 timing models, written without that driver, count their arcs from the clock
@@ -253,9 +257,9 @@ pins and already contain these delays.
 ==========  ======  ===============  ===============  ===============
 Clock       Corner  Mean (ps)        Min (ps)         Max (ps)
 ==========  ======  ===============  ===============  ===============
-core_clk    SS      318.4            294.1            372.6
-core_clk    TT      239.5            220.4            287.4
-core_clk    FF      196.5            179.1            241.5
+core_clk    SS      302.9            270.3            335.7
+core_clk    TT      228.9            204.0            256.0
+core_clk    FF      189.2            168.5            217.7
 pma_clk     SS      179.5            166.8            186.6
 pma_clk     TT      130.9            122.0            134.1
 pma_clk     FF      105.1            97.9             108.2
@@ -461,10 +465,7 @@ Item                               State
 Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
-core_clk insertion delay           372.6 ps at SS against 350 (runs R8 to
-                                   R11; TT and FF pass); the top must
-                                   balance to the figures of section 5.2
-Clock trunks off M5-M6             2,384 router segments on M2 to M4 beside
-                                   trunk pins (rule report, runs R10b and
-                                   R11; 2,386 in R8 to R10)
+Clock trunks off M5-M6             2,482 router segments on M2 to M4 beside
+                                   trunk pins (rule report, runs R14 and
+                                   R15; 2,384 in R10b and R11)
 =================================  ==========================================

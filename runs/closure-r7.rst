@@ -137,5 +137,5 @@ Files
 of the two sign-off runs. ``clock-routed-r7.txt``, ``clock-routed-r8.txt``:
 ``make clock_report`` on the final databases. ``clock-nets-r8.txt``: ``make
 clock_nets`` on R8. ``rule-report-r8.txt``: the rule report's counts.
-``tree-trials.txt``: the seven tree trials. ``../routed.png`` is R8's
-routed layout (``make picture_routed``).
+``tree-trials.txt``: the seven tree trials. ``../routed.png`` was R8's
+routed layout (``make picture_routed``) until run R14's replaced it.

@@ -11,51 +11,53 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 ![Routed layout](runs/routed.png)
 
 The sign-off command gives **SIGNOFF PASS** on a clean `make signoff` of
-commit ff38d04 (run R11, empty build folder: 29 checks pass), as it did on
-adbf4cc (run R10) and in run R10b (ff38d04's skew step on R10's build,
-whose final DEF R11 repeats byte for byte). Two targets that the project's
-own reports measure are still missed: core_clk's insertion delay at SS,
-and clock-trunk segments off M5-M6 (below), so `make signoff` fails and
-the block is not signed off. core_clk's skew passes since R10b. The
-database is R11's. Release 1.0 (tag `v1.0`) remains the
-hand-off of run R5's database. The open items are listed below with their
-figures.
+commit 3188984 (run R15, empty build folder: 29 checks pass), as it did on
+ff38d04 (run R11) and adbf4cc (run R10). Since run R14, whose final
+database R15 repeats, core_clk meets its insertion delay (335.7 ps at SS)
+and the block keeps 9.6 ps of hold at FF. One target that the project's
+own reports measure is still missed: clock-trunk segments off M5-M6 (the
+rule report, below), so `make signoff` fails and the block is not signed
+off. The database is R15's. Release 1.0 (tag `v1.0`) remains the hand-off
+of run R5's database. The open items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R10, R10b and R11 are recorded in `runs/closure-r10.rst`, R9
+`runs/index.rst`. R12 to R15 are recorded in `runs/closure-r12.rst`, R10,
+R10b and R11 in `runs/closure-r10.rst`, R9
 and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
 and R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. The final
 DEFs of R9 and R10 repeat R8's byte for byte, so R8's figures are theirs.
-R10b changed only the last repair stage and what follows it, and R11's
-final DEF repeats R10b's byte for byte, so R10b's figures are R11's.
+R14 changed only the last repair stage and what follows it, and R15's
+final DEF repeats R14's byte for byte, so R14's figures are R15's. Run R13
+was stopped in routing and gave no figure, so "R10 to R15" below means
+those runs but R13.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R10 to R11 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R10 to R11 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R10 to R11 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`) | R10 to R15 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339 | R10 to R15 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R10 to R15 |
 | Instances | about 48,000 | 43,871 placed cells (36,382 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R8 to R11 |
-| SRAM macros | 12 | 12 | R10 to R11 |
-| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10 to R11 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10 to R11 |
-| Setup, func, SS / TT / FF | no negative slack | +11.3 / +217.7 / +324.5 ps; shift +5,673.7 ps at SS (R10: +11.2 at SS) | R10b, R11 |
-| Hold, func, SS / TT / FF | no negative slack | +20.0 / +13.0 / +3.9 ps (FF: into a lane 1 accumulator macro's wdata_in[36]; R10: +30.8 / +18.8 / +3.9) | R10b, R11 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 372.6 ps (**miss**, mean 318.4 ps; TT 287.4 and FF 241.5 ps pass; R7 421.5 ps) / 186.6 ps at SS | R10b, R11 |
-| Skew, core_clk / pma_clk | at most 80 ps | 78.5 ps, pass (294.1 to 372.6 ps; TT 67.1 and FF 62.4 ps; R10 87.1 ps, R7 139.8 ps) / 19.8 ps at SS | R10b, R11 |
-| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10 to R11 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R10 to R11 |
-| SLVT share | at most 28% | 1.45% (the clock gates are SLVT since R8, but for 12 that the skew step slows; R10 1.48%) | R10b, R11 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10 to R11 |
-| Global-route overflow, router DRC | none | 0, 0 | R10 to R11 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10 to R11 |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10 to R11 |
-| Rule report | clean | 2,384 clock-trunk segments off M5-M6 (**miss**; R10 2,386, R7 2,468); padding and M7 tracks clean in the database and the LEF | R10b, R11 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10 to R11 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10 to R11 |
-| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10 to R11 |
-| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R10 to R11 |
+| SRAM macros | 12 | 12 | R10 to R15 |
+| Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10 to R15 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10 to R15 |
+| Setup, func, SS / TT / FF | no negative slack | +29.3 / +245.2 / +319.1 ps; shift +5,675.4 ps at SS (R11: +11.3 at SS) | R14, R15 |
+| Hold, func, SS / TT / FF | no negative slack | +34.3 / +20.9 / +9.6 ps, with 6 ps kept for a top level's flat timing (R11: +20.0 / +13.0 / +3.9) | R14, R15 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 335.7 ps, pass (mean 302.9 ps; TT 256.0 and FF 217.7 ps; R11 372.6 ps, R7 421.5 ps) / 186.6 ps at SS | R14, R15 |
+| Skew, core_clk / pma_clk | at most 80 ps | 65.4 ps, pass (270.3 to 335.7 ps; TT 51.9 and FF 49.1 ps; R11 78.5 ps, R7 139.8 ps) / 19.8 ps at SS | R14, R15 |
+| Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10 to R15 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2986 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R14, R15 |
+| SLVT share | at most 28% | 1.48% (the clock gates and tree buffers are SLVT; R11 1.45%) | R14, R15 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10 to R15 |
+| Global-route overflow, router DRC | none | 0, 0 | R10 to R15 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10 to R15 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10 to R15 |
+| Rule report | clean | 2,482 clock-trunk segments off M5-M6 (**miss**; R11 2,384, R7 2,468); padding and M7 tracks clean in the database and the LEF | R14, R15 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10 to R15 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10 to R15 |
+| Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10 to R15 |
+| Power on the workload | | 91.6 mW at TT (estimate: macros typical-only) | R10 to R15 |
 
 ## RTL freeze
 
@@ -70,57 +72,41 @@ Closed: the specification, the reference model and base-matrix generator, the
 RTL and its testbench (every run passes, with coverage and mutants), the
 constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
-hold at every corner (runs R6 to R11), clock-pin slew (runs R6 to R11),
-signal slew (runs R6b to R11), core_clk's skew (runs R10b and R11), the RTL against
-the final netlist (runs R9b to R11), the hand-off views with their
-read-back, and the project's scan shift, reset, Vt share and floorplan
-checks.
+hold at every corner (runs R6 to R15), clock-pin slew (runs R6 to R15),
+signal slew (runs R6b to R15), core_clk's skew (runs R10b to R15) and
+insertion delay (runs R14 and R15), 6 ps of hold at FF kept for a top
+level's flat timing (runs R12, R14 and R15; R8 to R11 had 3.9 ps), the
+RTL against the final netlist
+(runs R9b to R15), the hand-off views with their read-back, and the
+project's scan shift, reset, Vt share and floorplan checks.
+
+core_clk's insertion delay missed from run R1 to run R11 (441 to 372.6 ps
+at SS) through six tree designs (`runs/closure-r10.rst`). It passes since
+the last repair stage, `eco_final`, makes the buffers above the latest
+sinks stronger on the routed parasitics: the tree builder had left BUFx8
+and BUFx12 on that path, and four of them as BUFx16f took the latest sink
+from 372.6 to 335.7 ps after routing and extraction, with setup at SS
+from +11.3 to +29.3 ps (run R14, `runs/closure-r12.rst`). The figure counts
+from the clock source, so it holds the 44.9 ps by which the specified
+BUFx2 driver brings the edge to the pin, and the 5% late derate.
 
 Open, each in `signoff/pending` with its figure:
 
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- core_clk misses its insertion delay at SS after routing: 372.6 ps against
-  350 (runs R8 to R11); TT and FF pass. The figure counts from the clock
-  source, so it holds the 44.9 ps by which the specified BUFx2 driver brings
-  the edge to the pin, and the 5% late derate. `make clock_nets` shows
-  what limits it: the tree's leaf buffers reach the latest clock gates at
-  309 to 326 ps after six buffer levels, and a gate or a free register's
-  buffer adds 30 to 45 ps, so the latest sinks (a lane 1 gate copy whose
-  four registers lie on 55 um of M2 and M3, and two accumulator macros at
-  362 to 364 ps) pass 350 ps. Six tree designs were tried: the stock
-  builder with SLVT buffers and a port buffer (runs R1 and R2, 441 ps and
-  158 ps of skew), copied clock gates that each drive their cluster (run R4,
-  448 ps and 176 ps), the same gates sized by their routed load (runs R5
-  to R7, 421.5 ps and 139.8 ps), one tree for the gates and the free
-  registers with a fanout limit of 8 and SLVT gates (run R8, 372.6 ps and
-  87.1 ps), chosen from seven trials judged at global route; that tree
-  without its two-way levels, then balanced level by level by cell choice
-  on a global route (`runs/closure-r9/tree-trials-5.txt`: 345.3 ps with
-  91.8 ps of skew, then 388.0 ps with 82.2 ps, both at global route, so
-  neither went on to routing); and that tree with the root behind the port
-  buffer taken out (`runs/closure-r10/tree-trial-6.txt`: 377.9 ps at
-  global route against 368.0 ps for design 4). Taking levels out shortens
-  the tree but unbalances its wires; the balancing could only slow early
-  branches, so it raised the mean. A scripted trunk in place of the
-  builder's upper levels is not built. The skew, 87.1 ps in R8 to R10,
-  passes at 78.5 ps since the last repair stage slows the early leaves
-  (runs R10b and R11, `runs/closure-r10.rst`); that step cannot lower the latest
-  sink.
-- The rule report counts 2,384 clock-trunk segments off M5-M6 (runs R10b and R11;
-  R8 to R10 2,386, R7 2,468), where the detailed router reaches trunk pins
-  over M2 to M4.
-- Weakness, not a miss: hold at FF passes by only 3.9 ps in runs R8 to R11, into
-  a lane 1 accumulator macro's `wdata_in[36]` (R7 and R6b +1.9 ps, R6
-  +11.3 ps). The last repair stage, `eco_final`, fixes slew and slows
-  early clock leaves only where hold keeps 6 ps, and does not repair hold;
-  a flat top level can read hold a few picoseconds worse than the block
-  alone.
-- Weakness, not a miss: the skew step drives four egress FIFO write-pointer
-  registers from an HB1xp67 delay buffer, whose clock slew is 59.9 ps at
-  SS against the step's 60 ps (38.4 ps at TT against sign-off's 60 ps);
-  the skew passes by 1.5 ps.
+- The rule report counts 2,482 clock-trunk segments off M5-M6 (runs R14 and
+  R15; R10b and R11 2,384, R7 2,468), where the detailed router reaches
+  trunk pins over M2 to M4 and crosses the power grid's via pads on M4.
+  Six trials routed the trunk nets alone on R11's database
+  (`runs/closure-r12/trunk-trials.txt`): on the global router's guides
+  2,364; with the guides over each pin cut to the rule's 80 nm, 1,186; on
+  guides one free track wide, 1,942 and 2,177, since the router did not
+  keep to guides narrower than its global-routing cell; with M2-M4 blocked
+  outside each pin's window, 1,095 and 409 router violations left. The
+  power grid's stacks from the rails to the M7 straps leave about one M6
+  track in four free to a trunk. Routing the trunks by script as fixed
+  wires is not built.
 - Weakness, not a miss: the rtl check's pass rests in part on random
   runs (624 of 18,632 compare points, downstream of the registers listed
   under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
@@ -172,7 +158,7 @@ starts with 'tool:' and names the stand-in; at present there is none.
 | `make timing_placed` | floorplan, power grid, scan, placement and placed timing |
 | `make grid_report` | static drop estimate of the power grid on the placed database |
 | `make views` | the hand-off views into `build/views/`, with their read-back |
-| `make eco`, `make eco_final` | the timing ECO on the routed database, then, on the ECO's own parasitics, core_clk's early clock leaves slowed into the skew window and the last slew, capacitance and fanout repair |
+| `make eco`, `make eco_final` | the timing ECO on the routed database, then, on the ECO's own parasitics, the buffers above core_clk's latest sinks made stronger, its early clock leaves slowed into the skew window, and the last slew, capacitance, fanout and hold repair |
 | `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
 | `make signoff` | every stage to GDS, then the project's reports, the views and the full `signoff run` |
 
