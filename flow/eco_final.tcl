@@ -116,12 +116,36 @@ proc vt_steps {master} {
   }
 }
 
+# The first of a step's checks that it missed, as "what value ps", or ""
+# when it met them all: each check is a missed flag, a label and the value
+proc first_miss {checks} {
+  foreach {missed label value} $checks {
+    if {$missed} { return [format "%s %.1f ps" $label $value] }
+  }
+  return ""
+}
+
+# Puts a cell back to its master when a step missed a check (reason not
+# empty), and says so; 1 when it did
+proc undo_step {cell master step reason} {
+  if {$reason eq ""} { return 0 }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  puts "eco_final.tcl: $step undone: $reason"
+  return 1
+}
+
 proc size_steps {master} {
+  return [ladder_steps $master {{BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67} {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1}}]
+}
+
+# The masters after a master's own rung on the first ladder that holds it,
+# in the same Vt flavor
+proc ladder_steps {master ladders} {
   if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return {} }
-  foreach ladder {{BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67} {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1}} {
+  foreach ladder $ladders {
     set rung [lsearch -exact $ladder $base]
     if {$rung < 0} continue
-    return [lmap smaller [lrange $ladder [expr {$rung + 1}] end] {expr {"${smaller}_ASAP7_75t_$vt"}}]
+    return [lmap next [lrange $ladder [expr {$rung + 1}] end] {expr {"${next}_ASAP7_75t_$vt"}}]
   }
   return {}
 }
@@ -161,21 +185,12 @@ proc slow_early_leaves {clock latest floor margin hold_margin setup_margin slew_
       replace_cell $cell $candidate
       set new [leaf_state $pins]
       lassign $new new_low new_high new_slew new_hold new_setup
-      set reason ""
-      if {$new_high > $latest - $margin} {
-        set reason [format "latest sink %.1f ps" $new_high]
-      } elseif {$new_slew > max($slew_limit, [lindex $state 2])} {
-        set reason [format "slew %.1f ps" $new_slew]
-      } elseif {$new_hold < min($hold_margin, [lindex $state 3])} {
-        set reason [format "hold %.1f ps" $new_hold]
-      } elseif {$new_setup < min($setup_margin, [lindex $state 4])} {
-        set reason [format "setup %.1f ps" $new_setup]
-      }
-      if {$reason ne ""} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        puts "eco_final.tcl: $name as $slower undone: $reason"
-        break
-      }
+      set reason [first_miss [list \
+        [expr {$new_high > $latest - $margin}] "latest sink" $new_high \
+        [expr {$new_slew > max($slew_limit, [lindex $state 2])}] "slew" $new_slew \
+        [expr {$new_hold < min($hold_margin, [lindex $state 3])}] "hold" $new_hold \
+        [expr {$new_setup < min($setup_margin, [lindex $state 4])}] "setup" $new_setup]]
+      if {[undo_step $cell $master "$name as $slower" $reason]} break
       set master $slower
       set state $new
     }
@@ -212,13 +227,7 @@ proc slow_early_leaves {clock latest floor margin hold_margin setup_margin slew_
 # footprint, so these steps come after the snapshot and are legalized and
 # rerouted with the repair's cells.
 proc drive_steps {master} {
-  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return {} }
-  foreach ladder {{BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}} {
-    set rung [lsearch -exact $ladder $base]
-    if {$rung < 0} continue
-    return [lmap bigger [lrange $ladder [expr {$rung + 1}] end] {expr {"${bigger}_ASAP7_75t_$vt"}}]
-  }
-  return {}
+  return [ladder_steps $master {{BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}]
 }
 
 # The buffers between the clock port and each pin, with their depth
@@ -280,21 +289,12 @@ proc speed_late_branches {clock target setup_margin hold_margin slew_limit} {
       set new_setup  [sta::worst_slack -max]
       set new_hold   [sta::worst_slack -min]
       set new_slew   [clock_slew $sinks]
-      set reason ""
-      if {$new_latest > $latest - 0.5} {
-        set reason [format "latest sink %.1f ps" $new_latest]
-      } elseif {$new_setup < min($setup_margin, $setup)} {
-        set reason [format "setup %.1f ps" $new_setup]
-      } elseif {$new_hold < min($hold_margin, $hold)} {
-        set reason [format "hold %.1f ps" $new_hold]
-      } elseif {$new_slew > max($slew_limit, $slew + 1.0)} {
-        set reason [format "clock slew %.1f ps" $new_slew]
-      }
-      if {$reason ne ""} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        puts "eco_final.tcl: $name as $bigger undone: $reason"
-        break
-      }
+      set reason [first_miss [list \
+        [expr {$new_latest > $latest - 0.5}] "latest sink" $new_latest \
+        [expr {$new_setup < min($setup_margin, $setup)}] "setup" $new_setup \
+        [expr {$new_hold < min($hold_margin, $hold)}] "hold" $new_hold \
+        [expr {$new_slew > max($slew_limit, $slew + 1.0)}] "clock slew" $new_slew]]
+      if {[undo_step $cell $master "$name as $bigger" $reason]} break
       set master  $bigger
       set latest  $new_latest
       set setup   $new_setup
