@@ -32,11 +32,14 @@ R12    56e394e     R10 build, eco_final stage     +11.2        0          +7.4  
 R13    56e394e     stopped in routing             -            -          -         -          -          -            ``closure-r12.rst``
 R14    3188984     R10 build, eco_final stage     +29.3        0          +9.6      0          0          5,973 cells  ``closure-r12.rst``
 R15    3188984     clean make signoff             +29.3        0          +9.6      0          0          5,973 cells  ``closure-r12.rst``
+R16    69d0b5d     clean make signoff             +29.3        0          +9.6      0          0          5,973 cells  ``closure-r16.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
-Run R15, a clean ``make signoff`` of commit 3188984 with an empty build
+Run R16, a clean ``make signoff`` of commit 69d0b5d with an empty build
+folder on a replacement machine, gave SIGNOFF PASS with 29 checks and
+figures equal to R15's; it is the current database. Run R15, a clean ``make signoff`` of commit 3188984 with an empty build
 folder, gave SIGNOFF PASS with 29 checks, and its final DEF is byte for
-byte R14's; it is the current database. Run R14 was R10's build continued
+byte R14's. Run R14 was R10's build continued
 from the ``eco_final`` stage with commit 3188984's script, which makes the
 buffers above core_clk's latest sinks stronger (core_clk's insertion delay
 at SS passes at 335.7 ps) and repairs hold to the block's margin; run R12

@@ -11,19 +11,20 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 ![Routed layout](runs/routed.png)
 
 The sign-off command gives **SIGNOFF PASS** on a clean `make signoff` of
-commit 3188984 (run R15, empty build folder: 29 checks pass), as it did on
-ff38d04 (run R11) and adbf4cc (run R10). Since run R14, whose final
-database R15 repeats, core_clk meets its insertion delay (335.7 ps at SS)
+commit 69d0b5d (run R16, empty build folder: 29 checks pass), as it did on
+3188984 (run R15), ff38d04 (run R11) and adbf4cc (run R10). Since run R14,
+whose final database R15 repeats and whose figures R16 repeats, core_clk meets its insertion delay (335.7 ps at SS)
 and the block keeps 9.6 ps of hold at FF. One target that the project's
 own reports measure is still missed: clock-trunk segments off M5-M6 (the
 rule report, below), so `make signoff` fails and the block is not signed
-off. The database is R15's. Release 1.0 (tag `v1.0`) remains the hand-off
+off. The database is R16's. Release 1.0 (tag `v1.0`) remains the hand-off
 of run R5's database. The open items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R12 to R15 are recorded in `runs/closure-r12.rst`, R10,
+`runs/index.rst`. R16 is recorded in `runs/closure-r16.rst`, R12 to R15
+in `runs/closure-r12.rst`, R10,
 R10b and R11 in `runs/closure-r10.rst`, R9
 and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
 and R6b in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. The final
@@ -31,7 +32,9 @@ DEFs of R9 and R10 repeat R8's byte for byte, so R8's figures are theirs.
 R14 changed only the last repair stage and what follows it, and R15's
 final DEF repeats R14's byte for byte, so R14's figures are R15's. Run R13
 was stopped in routing and gave no figure, so "R10 to R15" below means
-those runs but R13.
+those runs but R13. Run R16, a clean run of commit 69d0b5d on a
+replacement machine, gave every sign-off figure and check line of R15, so
+each figure marked R15 below is R16's too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,7 +109,10 @@ Open, each in `signoff/pending` with its figure:
   outside each pin's window, 1,095 and 409 router violations left. The
   power grid's stacks from the rails to the M7 straps leave about one M6
   track in four free to a trunk. Routing the trunks by script as fixed
-  wires is not built.
+  wires is not built. On run R16's database 2,099 of the 2,482 missing
+  shapes (85%) lie within 0.5 um of a pin of their net and 1,805 are
+  shorter than 0.2 um: pin-access pieces beyond the rule's 80 nm window,
+  not trunk runs on other layers (`runs/closure-r16.rst`).
 - Weakness, not a miss: the rtl check's pass rests in part on random
   runs (624 of 18,632 compare points, downstream of the registers listed
   under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
