@@ -131,7 +131,8 @@ $(eval $(call stamp,cts,$(PNR)/4_1_tree.odb flow/cts_repair.tcl flow/stage_setup
 $(eval $(call stamp,route,$(PNR)/4_cts.odb flow/route.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,eco,$(PNR)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/clock_slew_sizes.tcl flow/stage_setup.tcl $(COMMON),))
 $(eval $(call stamp,eco_final,$(PNR)/6_eco.odb flow/eco_final.tcl flow/eco_common.tcl flow/stage_setup.tcl $(COMMON),))
-$(eval $(call stamp,finish,$(PNR)/6_eco_final.odb flow/finish.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,trunks,$(PNR)/6_eco_final.odb flow/trunk_nets.tcl flow/clock_trunks.tcl flow/trunk_route.py flow/trunks.tcl flow/eco_common.tcl flow/stage_setup.tcl $(COMMON),))
+$(eval $(call stamp,finish,$(PNR)/6_trunks.odb flow/finish.tcl flow/stage_setup.tcl $(COMMON),))
 
 $(PNR)/4_1_tree.odb: $(STAMPS)/tree.sha
 	$(OPENROAD_BE) flow/cts.tcl 2>&1 | tee $(PNR)/logs/4_1_tree.log
@@ -148,6 +149,15 @@ $(PNR)/6_eco.odb: $(STAMPS)/eco.sha
 $(PNR)/6_eco_final.odb: $(STAMPS)/eco_final.sha
 	$(OPENROAD_BE) flow/eco_final.tcl 2>&1 | tee $(PNR)/logs/6_eco_final.log
 
+# Clock trunks rerouted by script on M5-M6 (flow/trunk_route.py), then the
+# detailed router's spacing repair round them
+$(PNR)/6_trunks.odb: $(STAMPS)/trunks.sha
+	TRUNK_DB=$(PNR)/6_eco_final.odb TRUNK_NETS=$(PNR)/reports/6_trunk_nets.txt \
+	  $(OPENROAD) flow/trunk_nets.tcl 2>&1 | tee $(PNR)/logs/6_trunk_nets.log
+	openroad -python -exit flow/trunk_route.py $(PNR)/6_eco_final.odb $(PNR)/reports/6_trunk_nets.txt \
+	  $(PNR)/6_trunks_raw.odb $(PNR)/reports/6_trunk_route.txt $(PNR)/reports/6_trunk_rip.txt 2>&1 | tee $(PNR)/logs/6_trunk_route.log
+	$(OPENROAD_BE) flow/trunks.tcl 2>&1 | tee $(PNR)/logs/6_trunks.log
+
 $(PNR)/final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD_BE) flow/finish.tcl 2>&1 | tee $(PNR)/logs/7_finish.log
 
@@ -163,9 +173,10 @@ cts:    $(PNR)/4_cts.odb
 route:  $(PNR)/5_route.odb
 eco:    $(PNR)/6_eco.odb
 eco_final: $(PNR)/6_eco_final.odb
+trunks: $(PNR)/6_trunks.odb
 finish: $(PNR)/final.odb
 
-.PHONY: cts route eco eco_final finish views rule_report clock_report clock_nets grid_report signoff ci test check_floorplan model_test picture picture_routed
+.PHONY: cts route eco eco_final trunks finish views rule_report clock_report clock_nets grid_report signoff ci test check_floorplan model_test picture picture_routed
 
 rule_report: $(PNR)/final.odb $(BUILD)/views/foraker_fec.lef
 	$(OPENROAD) flow/rule_report.tcl

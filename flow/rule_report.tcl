@@ -38,6 +38,7 @@ if {[file extension $layout] eq ".def"} {
   read_db $layout
 }
 source flow/rules.tcl
+source flow/clock_trunks.tcl
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -108,26 +109,11 @@ proc special_rects {net} {
 # Rule 1: clock trunks on M5 and M6
 # ------------------------------------------------------------------------------
 
-# A trunk is a clock net that clocks no register or macro directly, the same
-# test the global router uses for its clock layer range. Wiring off M5 and M6
+# A trunk is a clock net that clocks no register or macro directly
+# (clock_trunk_nets in flow/clock_trunks.tcl). Wiring off M5 and M6
 # is accepted only as the via stack over one of the net's own pins: a shape
 # within 80 nm of the pin, which holds the vias' enclosures and no jog.
 set pin_reach [expr {round(0.08 * $dbu)}]
-set register_clock [dict create]
-proc is_leaf_load {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} { return 1 }
-  set key [$master getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $::register_clock $key]} {
-    set found 0
-    foreach lib_pin [get_lib_pins -quiet */$key] {
-      if {[get_property $lib_pin is_register_clock]} { set found 1 }
-    }
-    dict set ::register_clock $key $found
-  }
-  dict get $::register_clock $key
-}
-
 proc near_pin {x1 y1 x2 y2 pins} {
   foreach pin $pins {
     lassign $pin px1 py1 px2 py2
@@ -145,24 +131,16 @@ foreach layer [$tech getLayers] {
 set trunks 0
 
 puts "Rule 1: clock trunks on M5-M6"
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads 0
-  set leaf 0
+foreach net [clock_trunk_nets] {
   set pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
     lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    incr loads
-    if {[is_leaf_load $iterm]} { set leaf 1 }
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$bterm getIoType] eq "OUTPUT"} { set leaf 1 }
   }
-  if {$leaf || $loads == 0} continue
   incr trunks
   set wire [$net getWire]
   if {$wire eq "NULL"} continue

@@ -1,0 +1,121 @@
+# ==============================================================================
+# trunks.tcl  Spacing repair round the clock trunks that the script routed
+# ==============================================================================
+
+# flow/trunk_route.py rewrote the trunk nets of the last ECO database as
+# FIXED wires on M5 and M6 with a via stack at each pin. The detailed router
+# keeps those wires and repairs any other net whose spacing to them it finds
+# short; this stage then writes the database that finish.tcl reads, and
+# reports timing on its own extraction.
+
+set stage_input build/pnr/6_trunks_raw.odb
+set corners     {slow fast}
+source flow/stage_setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+apply_routing_layers
+apply_padding
+source flow/eco_common.tcl
+set block [ord::get_db_block]
+
+# The detailed router rips up and reroutes a net whose wire is FIXED like any
+# other, and looks for access points on its pins, which the net's own via
+# stacks now cover (DRT-1231). For the detailed route the script's nets are
+# therefore held as the power grid is: each becomes a special net with its
+# wire copied as special wires, and its cell pins are taken off it, since the
+# router's write-back of access points failed on the pins of special nets
+# (signal 11). Afterwards the copies go, the nets are plain again and the pins
+# are connected back; the script's wire itself is never touched. Ports stay
+# on their nets (a port without a net stops the router, signal 11).
+set held {}
+set file [open build/pnr/reports/6_trunk_route.txt]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 1] eq "routed"} { lappend held [$block findNet [lindex $line 0]] }
+}
+close $file
+set held_pins {}
+set held_boxes 0
+foreach net $held {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire [$shape getTechVia] $x $y STRIPE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+      }
+      incr held_boxes
+    }
+  }
+  foreach iterm [$net getITerms] {
+    lappend held_pins [list $iterm $net]
+    $iterm disconnect
+  }
+  $net setSpecial
+  $net clearGuides
+}
+puts "trunks.tcl: [llength $held] trunk nets held as special nets ($held_boxes shapes), [llength $held_pins] pins off them for the detailed route"
+
+# The signal nets whose wires stood where a trunk pin's via stack had to go
+# (build/pnr/reports/6_trunk_rip.txt) are routed again.
+global_route -start_incremental
+set rerouted 0
+set file [open build/pnr/reports/6_trunk_rip.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "trunks.tcl: no net $name"
+    exit 1
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+close $file
+puts "trunks.tcl: $rerouted signal nets to route again round the trunks' via stacks"
+global_route -end_incremental -congestion_report_file build/pnr/reports/6_trunks_congestion.rpt
+
+
+detailed_route \
+  -output_drc            build/pnr/reports/6_trunks_drc.rpt \
+  -droute_end_iter       64 \
+  -verbose               1
+set violations [detailed_route_num_drvs]
+puts "trunks.tcl: detailed route left $violations violations"
+
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+foreach entry $held_pins {
+  lassign $entry term net
+  $term connect $net
+}
+foreach net $held {
+  if {[$net getWire] eq "NULL"} {
+    puts "trunks.tcl: [$net getName] lost its wire in the detailed route"
+    exit 1
+  }
+}
+
+write_db build/pnr/6_trunks.odb
+
+set spef build/pnr/reports/6_trunks.spef
+eco_extract build/pnr/6_trunks.odb $spef build/pnr/reports/6_trunks_extract.tcl
+foreach corner $corners { read_spef -corner $corner $spef }
+puts "trunks.tcl: after, on the stage's own extraction"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$violations > 0} {
+  puts "trunks.tcl: $violations routing violations are left"
+  exit 1
+}
