@@ -156,13 +156,49 @@ def conflicts(layer, rect):
     return blockers(layer, rect) is None or bool(blockers(layer, rect))
 
 
+# Corner spacing (shapes apart in both directions, as a distance) and the
+# end-of-line keep-out (a shape with an end within the side extension of a
+# line end and the forward or backward extension along it), from the
+# technology LEF's LEF58 properties, in nm.
+CORNER = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40}
+EOL_KEEPOUT = {"M2": (12.5, 31), "M3": (12.5, 31), "M4": (24.25, 48), "M5": (24.25, 48), "M6": (32.25, 50)}
+
+
+def too_close(layer, rect, other):
+    x0, y0, x1, y1 = other
+    sx, sy = clearance(layer, rect, other)
+    if not (rect[0] < x1 + sx and x0 < rect[2] + sx and rect[1] < y1 + sy and y0 < rect[3] + sy):
+        # outside the spacing box; a corner can still be too near
+        if layer not in CORNER:
+            return False
+        gx = max(x0 - rect[2], rect[0] - x1)
+        gy = max(y0 - rect[3], rect[1] - y1)
+        if gx > 0 and gy > 0 and gx * gx + gy * gy < CORNER[layer] ** 2:
+            return True
+    else:
+        return True
+    if layer in EOL_KEEPOUT:
+        side, reach = EOL_KEEPOUT[layer]
+        if RULES[layer]["vertical"]:
+            gap_side = max(x0 - rect[2], rect[0] - x1)
+            ours, theirs = (rect[1], rect[3]), (y0, y1)
+        else:
+            gap_side = max(y0 - rect[3], rect[1] - y1)
+            ours, theirs = (rect[0], rect[2]), (x0, x1)
+        if 0 <= gap_side < side:
+            for end in ours:
+                for other_end in theirs:
+                    if abs(end - other_end) < reach:
+                        return True
+    return False
+
+
 def blockers(layer, rect):
     """Signal nets whose shapes rect comes too close to, or None if a shape
     that cannot move (power grid, cell, macro, clock trunk) is too close."""
     found = set()
     for x0, y0, x1, y1, other in shapes.near(layer, rect, 80):
-        sx, sy = clearance(layer, rect, (x0, y0, x1, y1))
-        if rect[0] < x1 + sx and x0 < rect[2] + sx and rect[1] < y1 + sy and y0 < rect[3] + sy:
+        if too_close(layer, rect, (x0, y0, x1, y1)):
             if other < SIGNAL_BASE:
                 return None
             found.add(other)
@@ -488,6 +524,37 @@ def claim(array, i0, i1, j0, j1, owner, delta=1):
         view[...] = np.where(view == FREE, owner, np.where(view == owner, owner, BLOCKED))
 
 
+def claim_mask(array, i0, j0, mask, owner, delta=1):
+    """claim() on the crossings of a block where mask holds."""
+    i1, j1 = i0 + mask.shape[0] - 1, j0 + mask.shape[1] - 1
+    if owner >= SIGNAL_BASE:
+        signal_count[id(array)][i0:i1 + 1, j0:j1 + 1] += np.where(mask, delta, 0).astype(np.int16)
+        return
+    view = array[i0:i1 + 1, j0:j1 + 1]
+    if owner == BLOCKED:
+        view[mask] = BLOCKED
+    else:
+        view[...] = np.where(mask, np.where(view == FREE, owner, np.where(view == owner, owner, BLOCKED)), view)
+
+
+def claim_corners(array, pad, rect, owner, delta):
+    """Via pads whose corner comes nearer a narrow shape than the corner
+    spacing, with the two apart in both directions."""
+    x0, y0, x1, y1 = rect
+    c = CORNER["M5"]
+    i0, i1 = index_range(X5, x0 - c - pad[2], x1 + c - pad[0])
+    j0, j1 = index_range(Y6, y0 - c - pad[3], y1 + c - pad[1])
+    if i1 < i0 or j1 < j0:
+        return
+    xs = X5[i0:i1 + 1][:, None]
+    ys = Y6[j0:j1 + 1][None, :]
+    gx = np.maximum(x0 - (xs + pad[2]), (xs + pad[0]) - x1)
+    gy = np.maximum(y0 - (ys + pad[3]), (ys + pad[1]) - y1)
+    mask = (gx > 0) & (gy > 0) & (gx * gx + gy * gy < c * c)
+    if mask.any():
+        claim_mask(array, i0, j0, mask, owner, delta)
+
+
 def index_range(values, lo, hi):
     """Indices of values strictly inside (lo, hi)."""
     return int(np.searchsorted(values, lo, side="right")), int(np.searchsorted(values, hi, side="left")) - 1
@@ -501,11 +568,11 @@ def rasterize(layer, rect, owner, delta=1):
         wide = width >= RULES["M5"]["wide_width"]
         sx = RULES["M5"]["wide"] if wide else RULES["M5"]["side"]
         sy = RULES["M5"]["wide"] if wide else RULES["M5"]["end"]
-        # pad: x +-12, y pad
-        i0, i1 = index_range(X5, x0 - sx + M5_PAD[0], x1 + sx + M5_PAD[2])
         i0, i1 = index_range(X5, x0 - sx - M5_PAD[2], x1 + sx - M5_PAD[0])
         j0, j1 = index_range(Y6, y0 - sy - M5_PAD[3], y1 + sy - M5_PAD[1])
         claim(m5_node, i0, i1, j0, j1, owner, delta)
+        if not wide:
+            claim_corners(m5_node, M5_PAD, rect, owner, delta)
         # segment j..j+1 overlaps if Y6[j] < y1 + sy and Y6[j+1] > y0 - sy
         e0 = int(np.searchsorted(Y6, y0 - sy, side="left")) - 1
         e1 = int(np.searchsorted(Y6, y1 + sy, side="left")) - 1
@@ -519,6 +586,8 @@ def rasterize(layer, rect, owner, delta=1):
         i0, i1 = index_range(X5, x0 - sx - M6_PAD[2], x1 + sx - M6_PAD[0])
         j0, j1 = index_range(Y6, y0 - sy - M6_PAD[3], y1 + sy - M6_PAD[1])
         claim(m6_node, i0, i1, j0, j1, owner, delta)
+        if not wide:
+            claim_corners(m6_node, M6_PAD, rect, owner, delta)
         e0 = int(np.searchsorted(X5, x0 - sx, side="left")) - 1
         e1 = int(np.searchsorted(X5, x1 + sx, side="left")) - 1
         j0, j1 = index_range(Y6, y0 - sy - HALF6, y1 + sy + HALF6)
@@ -595,7 +664,8 @@ def search(owner, sources, targets, box, no_via):
         dj = t_lo_j - j if j < t_lo_j else (j - t_hi_j if j > t_hi_j else 0)
         return di * STEP6 + dj * STEP5
 
-    # key = (cell * 2 + layer) * 3 + steps since the last via (at most 2)
+    # key = ((cell * 2 + layer) * 3 + steps since the last via, at most 2) * 3
+    # + heading
     target_cells = set()
     for layer, i, j in targets:
         if i_lo <= i <= i_hi and j_lo <= j <= j_hi:
@@ -607,7 +677,7 @@ def search(owner, sources, targets, box, no_via):
         if not (i_lo <= i <= i_hi and j_lo <= j <= j_hi):
             continue
         cell = (i - i_lo) * h + (j - j_lo)
-        key = (cell * 2 + (layer - 5)) * 3 + 2
+        key = ((cell * 2 + (layer - 5)) * 3 + 2) * 3
         if cost < best.get(key, 1 << 60):
             best[key] = cost
             parent[key] = None
@@ -617,7 +687,8 @@ def search(owner, sources, targets, box, no_via):
         _, cost, key = heapq.heappop(heap)
         if cost > best.get(key, 1 << 60):
             continue
-        place, since = divmod(key, 3)
+        state, heading = divmod(key, 3)
+        place, since = divmod(state, 3)
         if place in target_cells:
             found = key
             break
@@ -625,18 +696,20 @@ def search(owner, sources, targets, box, no_via):
         li, lj = divmod(cell, h)
         after = since + 1 if since < 2 else 2
         moves = []
+        # heading: 0 after a via or at the start, 1 up or east, 2 down or west;
+        # a step never turns back, so two steps are two crossings apart
         if layer == 0:
-            if lj + 1 < h and e5[cell]:
-                moves.append(((place + 2) * 3 + after, STEP5, cell + 1))
-            if lj > 0 and e5[cell - 1]:
-                moves.append(((place - 2) * 3 + after, STEP5, cell - 1))
+            if heading != 2 and lj + 1 < h and e5[cell]:
+                moves.append((((place + 2) * 3 + after) * 3 + 1, STEP5, cell + 1))
+            if heading != 1 and lj > 0 and e5[cell - 1]:
+                moves.append((((place - 2) * 3 + after) * 3 + 2, STEP5, cell - 1))
         else:
-            if li + 1 < w and e6[cell]:
-                moves.append(((place + 2 * h) * 3 + after, STEP6, cell + h))
-            if li > 0 and e6[cell - h]:
-                moves.append(((place - 2 * h) * 3 + after, STEP6, cell - h))
+            if heading != 2 and li + 1 < w and e6[cell]:
+                moves.append((((place + 2 * h) * 3 + after) * 3 + 1, STEP6, cell + h))
+            if heading != 1 and li > 0 and e6[cell - h]:
+                moves.append((((place - 2 * h) * 3 + after) * 3 + 2, STEP6, cell - h))
         if since == 2 and via_ok[cell]:
-            moves.append((((place + 1) if layer == 0 else (place - 1)) * 3, VIA_COST, cell))
+            moves.append(((((place + 1) if layer == 0 else (place - 1)) * 3) * 3, VIA_COST, cell))
         for nxt, step, ncell in moves:
             c = cost + step
             if c < best.get(nxt, 1 << 60):
@@ -648,7 +721,7 @@ def search(owner, sources, targets, box, no_via):
     path = []
     key = found
     while key is not None:
-        cell, layer = divmod(key // 3, 2)
+        cell, layer = divmod(key // 9, 2)
         path.append((layer + 5, i_lo + cell // h, j_lo + cell % h))
         key = parent[key]
     return path
@@ -802,6 +875,10 @@ def route_all(names):
             nxt = (layer, i, j + 1) if layer == 5 else (layer, i + 1, j)
             if nxt in tree:
                 edges.add(((layer, i, j), nxt))
+        vias = {(a[1], a[2]) for a, b in edges if a[0] != b[0]}
+        if any((i + 1, j) in vias or (i, j + 1) in vias for i, j in vias):
+            results[name] = ("kept", "two of its V5 cuts one crossing apart")
+            continue
         routes[name] = (chosen, entries, tree, edges)
         for layer, rect in grid_shapes(edges) + [("M5", entry_rect(x5, y4, j)) for _, x5, y4, j in entries]:
             rasterize(layer, rect, owner)
@@ -943,57 +1020,42 @@ def net_graph(chosen, entries, edges):
 
 
 def encode(net, links, root):
-    """Writes links as the net's wire, a depth-first tree from root; a link
-    that would close a loop is written as a path of its own."""
+    """Writes links as the net's wire, each link a path of its own, as the
+    detailed router writes its wires: extraction joins them by their points,
+    where it split a tree whose branches start at via junctions. Returns the
+    points that the links do not join to root (none for a good net)."""
+    seen = {root}
+    stack = [root]
+    while stack:
+        node = stack.pop()
+        for other, kind in links.get(node, []):
+            if other not in seen:
+                seen.add(other)
+                stack.append(other)
     wire = net.getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    jid = {}
-    done_links = set()
-    encoder.newPath(tech.findLayer(root[2]), "FIXED")
-    jid[root] = encoder.addPoint(root[0], root[1])
-    stack = [(root, 0)]
-    first = True
-    while stack:
-        node, k = stack.pop()
-        neighbours = links.get(node, [])
-        while k < len(neighbours) and (neighbours[k][0] in jid or
-                                       (min(node, neighbours[k][0]), max(node, neighbours[k][0]), neighbours[k][1]) in done_links):
-            k += 1
-        if k >= len(neighbours):
-            first = False
-            continue
-        child, kind = neighbours[k]
-        stack.append((node, k + 1))
-        if not first:
-            encoder.newPath(jid[node], "FIXED")
-        first = True
-        done_links.add((min(node, child), max(node, child), kind))
-        if kind == "wire":
-            jid[child] = encoder.addPoint(child[0], child[1])
-        else:
-            jid[child] = encoder.addTechVia(VIAS[kind][0])
-        stack.append((child, 0))
-    # links that close a loop
-    loops = 0
+    done = set()
     for a, out in links.items():
         for b, kind in out:
             key = (min(a, b), max(a, b), kind)
-            if key in done_links:
+            if key in done:
                 continue
-            done_links.add(key)
-            encoder.newPath(jid[a], "FIXED")
+            done.add(key)
             if kind == "wire":
+                encoder.newPath(tech.findLayer(a[2]), "FIXED")
+                encoder.addPoint(a[0], a[1])
                 encoder.addPoint(b[0], b[1])
             else:
+                lower = a if METALS.index(a[2]) < METALS.index(b[2]) else b
+                encoder.newPath(tech.findLayer(lower[2]), "FIXED")
+                encoder.addPoint(lower[0], lower[1])
                 encoder.addTechVia(VIAS[kind][0])
-            loops += 1
     encoder.end()
-    missing = [node for node in links if node not in jid]
-    return missing, loops
+    return [node for node in links if node not in seen]
 
 
 with open(REPORT, "w") as report:
@@ -1007,7 +1069,7 @@ with open(REPORT, "w") as report:
                 root = (landing[0], landing[1], "M5")
             else:
                 root = (points[0], points[1], "M1")
-            missing, loops = encode(block.findNet(name), links, root)
+            missing = encode(block.findNet(name), links, root)
             if missing:
                 raise SystemExit(f"trunk_route.py: {name}: {len(missing)} points not reached from the driver")
             routed += 1
