@@ -465,7 +465,8 @@ Item                               State
 Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
-Clock trunks off M5-M6             2,482 router segments on M2 to M4 beside
-                                   trunk pins (rule report, runs R14 and
-                                   R15; 2,384 in R10b and R11)
+Clock trunks off M5-M6             23 segments on M2 to M4 and M7, all on
+                                   clknet_leaf_116_core_clk, which keeps
+                                   the router's wiring (rule report, run
+                                   R18; 2,482 in R14 to R17)
 =================================  ==========================================

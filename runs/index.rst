@@ -33,11 +33,21 @@ R13    56e394e     stopped in routing             -            -          -     
 R14    3188984     R10 build, eco_final stage     +29.3        0          +9.6      0          0          5,973 cells  ``closure-r12.rst``
 R15    3188984     clean make signoff             +29.3        0          +9.6      0          0          5,973 cells  ``closure-r12.rst``
 R16    69d0b5d     clean make signoff             +29.3        0          +9.6      0          0          5,973 cells  ``closure-r16.rst``
+R17    e375459     clean make signoff             +29.3        0          +9.6      0          0          5,973 cells  ``closure-r18.rst``
+R17b   f908c96     R17 build, trunk stage         +30.0        0          +9.2      0          0          5,973 cells  ``closure-r18.rst``
+R18    f908c96     clean make signoff             +30.0        0          +9.2      0          0          5,973 cells  ``closure-r18.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
-Run R16, a clean ``make signoff`` of commit 69d0b5d with an empty build
+Run R18, a clean ``make signoff`` of commit f908c96 with an empty build
+folder, gave SIGNOFF PASS with 29 checks; it is the current database. Commit f908c96 adds a stage
+after ``eco_final`` that routes the clock trunk nets by script on M5-M6;
+the rule report's trunk misses fell from 2,482 to 23. Run R17b was run
+R17's build continued from that stage on with the same scripts, and gave
+SIGNOFF PASS with 29 checks. Run R17, a clean ``make signoff`` of commit
+e375459 on this machine, repeated R16's verdict and figures
+(``closure-r18.rst``). Run R16, a clean ``make signoff`` of commit 69d0b5d with an empty build
 folder on a replacement machine, gave SIGNOFF PASS with 29 checks and
-figures equal to R15's; it is the current database. Run R15, a clean ``make signoff`` of commit 3188984 with an empty build
+figures equal to R15's. Run R15, a clean ``make signoff`` of commit 3188984 with an empty build
 folder, gave SIGNOFF PASS with 29 checks, and its final DEF is byte for
 byte R14's. Run R14 was R10's build continued
 from the ``eco_final`` stage with commit 3188984's script, which makes the
@@ -64,9 +74,9 @@ continued on commit e71a26a (tree design 4) from the tree stage on
 The stages up to placement of R6 to R15 ran the scripts of R5 (R6's placed
 DEF and synthesized netlist are byte for byte R5's, and R7 reproduced
 R6b's figures), so the placement figures below hold for them too. The
-figures that the sign-off run records, now R15's, are in
-``signoff.csv``, and ``routed.png`` is R14's routed layout (``make
-picture_routed`` in R14's build), which R15 repeats.
+figures that the sign-off run records, now R18's, are in
+``signoff.csv``, and ``routed.png`` is R18's routed layout (``make
+picture_routed`` in R18's build).
 
 Run R5 was a clean ``make signoff`` on commit 0633142.
 Its placed timing at SS was +117.8 ps on core_clk and +316.5 ps on pma_clk.

@@ -7,11 +7,11 @@ foraker_fec,core_area_um2,27480.4
 foraker_fec,die_area_um2,30485
 foraker_fec,excepted_endpoints,908
 foraker_fec,exceptions,24
-foraker_fec,hold_slack_ns,0.009587
+foraker_fec,hold_slack_ns,0.009213
 foraker_fec,max_delays_ns,12.286
 foraker_fec,period_ns,1
-foraker_fec,power_mw,91.645
-foraker_fec,setup_slack_ns,0.029342
+foraker_fec,power_mw,91.6381
+foraker_fec,setup_slack_ns,0.029984
 foraker_fec,synth_cells,39934
 foraker_fec,timed_endpoints,25740
-foraker_fec,wire_length_um,361022
+foraker_fec,wire_length_um,361123

@@ -11,19 +11,21 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 ![Routed layout](runs/routed.png)
 
 The sign-off command gives **SIGNOFF PASS** on a clean `make signoff` of
-commit 69d0b5d (run R16, empty build folder: 29 checks pass), as it did on
-3188984 (run R15), ff38d04 (run R11) and adbf4cc (run R10). Since run R14,
-whose final database R15 repeats and whose figures R16 repeats, core_clk meets its insertion delay (335.7 ps at SS)
-and the block keeps 9.6 ps of hold at FF. One target that the project's
-own reports measure is still missed: clock-trunk segments off M5-M6 (the
-rule report, below), so `make signoff` fails and the block is not signed
-off. The database is R16's. Release 1.0 (tag `v1.0`) remains the hand-off
+commit f908c96 (run R18, empty build folder: 29 checks pass), as it did on
+e375459 (run R17), 69d0b5d (run R16), 3188984 (run R15), ff38d04 (run R11)
+and adbf4cc (run R10). Since commit f908c96 a stage after the last repair
+routes the clock trunks by script on M5-M6 (`make trunks`), and the rule
+report's trunk misses fell from 2,482 to 23, all on one of the 189 trunk
+nets; core_clk meets its insertion delay (327.9 ps at SS) and the block
+keeps 9.2 ps of hold at FF. Those 23 segments are the one target that the
+project's own reports still measure as missed, so `make signoff` fails and
+the block is not signed off. The database is R18's. Release 1.0 (tag `v1.0`) remains the hand-off
 of run R5's database. The open items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R16 is recorded in `runs/closure-r16.rst`, R12 to R15
+`runs/index.rst`. R17 to R18 are recorded in `runs/closure-r18.rst`, R16 in `runs/closure-r16.rst`, R12 to R15
 in `runs/closure-r12.rst`, R10,
 R10b and R11 in `runs/closure-r10.rst`, R9
 and R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6
@@ -34,7 +36,10 @@ final DEF repeats R14's byte for byte, so R14's figures are R15's. Run R13
 was stopped in routing and gave no figure, so "R10 to R15" below means
 those runs but R13. Run R16, a clean run of commit 69d0b5d on a
 replacement machine, gave every sign-off figure and check line of R15, so
-each figure marked R15 below is R16's too.
+each figure marked R15 below is R16's too, and run R17 (commit e375459)
+repeated R16. Run R17b was R17's build continued from the new trunk stage
+on with commit f908c96's scripts, and run R18 a clean run of that commit;
+the figures marked R18 are both runs'.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,18 +50,18 @@ each figure marked R15 below is R16's too.
 | SRAM macros | 12 | 12 | R10 to R15 |
 | Utilization at the floorplan | 46% | 45.9% (49.5% placed) | R10 to R15 |
 | Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R10 to R15 |
-| Setup, func, SS / TT / FF | no negative slack | +29.3 / +245.2 / +319.1 ps; shift +5,675.4 ps at SS (R11: +11.3 at SS) | R14, R15 |
-| Hold, func, SS / TT / FF | no negative slack | +34.3 / +20.9 / +9.6 ps, with 6 ps kept for a top level's flat timing (R11: +20.0 / +13.0 / +3.9) | R14, R15 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 335.7 ps, pass (mean 302.9 ps; TT 256.0 and FF 217.7 ps; R11 372.6 ps, R7 421.5 ps) / 186.6 ps at SS | R14, R15 |
-| Skew, core_clk / pma_clk | at most 80 ps | 65.4 ps, pass (270.3 to 335.7 ps; TT 51.9 and FF 49.1 ps; R11 78.5 ps, R7 139.8 ps) / 19.8 ps at SS | R14, R15 |
+| Setup, func, SS / TT / FF | no negative slack | +30.0 / +263.0 / +379.3 ps; shift +5,674.3 ps at SS (R14: +29.3 at SS; R11: +11.3) | R18 |
+| Hold, func, SS / TT / FF | no negative slack | +31.9 / +20.1 / +9.2 ps, with 6 ps kept for a top level's flat timing (R14: +34.3 / +20.9 / +9.6; R11: +20.0 / +13.0 / +3.9) | R18 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 327.9 ps, pass (mean 299.9 ps; TT 248.1 and FF 205.3 ps; R14 335.7 ps, R11 372.6 ps, R7 421.5 ps) / 182.1 ps at SS | R18 |
+| Skew, core_clk / pma_clk | at most 80 ps | 60.8 ps, pass (267.0 to 327.9 ps; TT 47.4 and FF 40.1 ps; R14 65.4 ps, R11 78.5 ps, R7 139.8 ps) / 18.9 ps at SS | R18 |
 | Clock-pin slew at TT | at most 60 ps | 49.4 ps worst, pass (R5: 69.2 ps on 2 pins) | R10 to R15 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2986 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R14, R15 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2987 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R18 |
 | SLVT share | at most 28% | 1.48% (the clock gates and tree buffers are SLVT; R11 1.45%) | R14, R15 |
 | Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R10 to R15 |
 | Global-route overflow, router DRC | none | 0, 0 | R10 to R15 |
 | DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R10 to R15 |
 | RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,632 compare points rest on random cycles) | R10 to R15 |
-| Rule report | clean | 2,482 clock-trunk segments off M5-M6 (**miss**; R11 2,384, R7 2,468); padding and M7 tracks clean in the database and the LEF | R14, R15 |
+| Rule report | clean | 23 clock-trunk segments off M5-M6, all on `clknet_leaf_116_core_clk` (**miss**; R14 to R17 2,482, R11 2,384, R7 2,468); padding and M7 tracks clean in the database and the LEF | R18 |
 | Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R10 to R15 |
 | Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R10 to R15 |
 | Mutants | as the sign-off bars | pass (86.7%, control 85.0%) | R10 to R15 |
@@ -77,8 +82,8 @@ constraints of both modes, synthesis, floorplan, the power grid (IR drop
 passes), scan, placement, routing, extraction, GDS, DRC and LVS, setup and
 hold at every corner (runs R6 to R15), clock-pin slew (runs R6 to R15),
 signal slew (runs R6b to R15), core_clk's skew (runs R10b to R15) and
-insertion delay (runs R14 and R15), 6 ps of hold at FF kept for a top
-level's flat timing (runs R12, R14 and R15; R8 to R11 had 3.9 ps), the
+insertion delay (runs R14 to R18), 6 ps of hold at FF kept for a top
+level's flat timing (runs R12 and R14 to R18; R8 to R11 had 3.9 ps), the
 RTL against the final netlist
 (runs R9b to R15), the hand-off views with their read-back, and the
 project's scan shift, reset, Vt share and floorplan checks.
@@ -98,21 +103,18 @@ Open, each in `signoff/pending` with its figure:
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- The rule report counts 2,482 clock-trunk segments off M5-M6 (runs R14 and
-  R15; R10b and R11 2,384, R7 2,468), where the detailed router reaches
-  trunk pins over M2 to M4 and crosses the power grid's via pads on M4.
-  Six trials routed the trunk nets alone on R11's database
-  (`runs/closure-r12/trunk-trials.txt`): on the global router's guides
-  2,364; with the guides over each pin cut to the rule's 80 nm, 1,186; on
-  guides one free track wide, 1,942 and 2,177, since the router did not
-  keep to guides narrower than its global-routing cell; with M2-M4 blocked
-  outside each pin's window, 1,095 and 409 router violations left. The
-  power grid's stacks from the rails to the M7 straps leave about one M6
-  track in four free to a trunk. Routing the trunks by script as fixed
-  wires is not built. On run R16's database 2,099 of the 2,482 missing
-  shapes (85%) lie within 0.5 um of a pin of their net and 1,805 are
-  shorter than 0.2 um: pin-access pieces beyond the rule's 80 nm window,
-  not trunk runs on other layers (`runs/closure-r16.rst`).
+- The rule report counts 23 clock-trunk segments off M5-M6 (run R18), all
+  on `clknet_leaf_116_core_clk`, the one trunk net that the trunk stage
+  could not route: the maze search on M5-M6 found no path to one of its
+  clock-gate pins, so the net keeps the detailed router's wiring. The
+  stage (`flow/trunk_route.py`, `flow/trunks.tcl`) routes the other 188
+  trunk nets by script as FIXED wires on M5-M6 with a via stack inside the
+  rule's 80 nm window at each pin, displacing 334 signal nets that the
+  detailed router then routes again (`runs/closure-r18.rst`). Before it,
+  the detailed router left 2,482 segments (runs R14 to R17; R10b and R11
+  2,384, R7 2,468), and six trials on its guides left 1,095 to 2,364
+  (`runs/closure-r12/trunk-trials.txt`). The search does not displace
+  signal wires on M5-M6 to make a path, which would route the last net.
 - Weakness, not a miss: the rtl check's pass rests in part on random
   runs (624 of 18,632 compare points, downstream of the registers listed
   under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
@@ -165,6 +167,7 @@ starts with 'tool:' and names the stand-in; at present there is none.
 | `make grid_report` | static drop estimate of the power grid on the placed database |
 | `make views` | the hand-off views into `build/views/`, with their read-back |
 | `make eco`, `make eco_final` | the timing ECO on the routed database, then, on the ECO's own parasitics, the buffers above core_clk's latest sinks made stronger, its early clock leaves slowed into the skew window, and the last slew, capacitance, fanout and hold repair |
+| `make trunks` | the clock trunk nets routed by script on M5-M6 as FIXED wires, the signal nets they displace routed again and spacing repaired by the detailed router (`flow/trunk_route.py`, `flow/trunks.tcl`) |
 | `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
 | `make signoff` | every stage to GDS, then the project's reports, the views and the full `signoff run` |
 
