@@ -41,7 +41,9 @@ module fec_encoder #(
   input  logic         reply_ready
 );
 
-  localparam int BLOCKS      = 3;
+  // One lane holds an entry for up to w + 10 cycles against a block every
+  // 5.144 cycles at line pace, so it needs a fourth entry to keep the port open
+  localparam int BLOCKS      = (LANES == 1) ? 4 : 3;
   localparam int BANK_ROWS   = (LANES == 1) ? 12 : 6;
   localparam int SOLVE_BOUND = 40;
 
