@@ -22,6 +22,7 @@ module fec_reset_ctrl (
   logic pma_request;
   logic pma_request_at_core;
   logic pma_ack;
+  logic pma_pin_request;
 
   // ==========================================================================
   // Reset synchronizers
@@ -56,6 +57,14 @@ module fec_reset_ctrl (
 
   always_ff @(posedge pma_clk) begin
     pma_request <= !pma_rst_n || !pma_reset_n || (pma_request && !pma_ack);
+  end
+
+  // A PMA reset can end before its request has crossed, and the core side
+  // must not take a word in between. This flop samples the raw pin on
+  // core_clk, which catches every legal pulse, and flushes the core side
+  // until the request from the pma side has arrived.
+  always_ff @(posedge core_clk) begin
+    pma_pin_request <= !pma_rst_n || (core_reset_n && pma_pin_request && !pma_request_at_core);
   end
 
   // ==========================================================================
@@ -98,7 +107,7 @@ module fec_reset_ctrl (
 
   // A request is set whenever its domain's reset is, so it stands for the
   // reset in the flush.
-  assign core_flush = core_request || core_ack || pma_request_at_core;
+  assign core_flush = core_request || core_ack || pma_request_at_core || pma_pin_request;
   assign pma_flush  = pma_request || pma_ack || core_request_at_pma;
 
   // A FIFO pointer returns to zero only while the far side is known to be

@@ -126,9 +126,9 @@ module foraker_fec #(
     .reply_ready     (reply_ready)
   );
 
-  // Ingress is shut from the moment the reset pin falls, and while the core
-  // side is in reset or flushed
-  assign ingress_ready = encoder_ready && core_rst_n && !core_flush;
+  // Ingress is shut from the moment either reset pin falls, and while the
+  // core side is in reset or flushed
+  assign ingress_ready = encoder_ready && core_rst_n && pma_rst_n && !core_flush;
 
   // ==========================================================================
   // Codeword buffer

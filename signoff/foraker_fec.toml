@@ -73,8 +73,8 @@ output_pct = [0, 40]
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "pma_rst_n"]
-to     = ["reset_ctrl.core_request", "reset_ctrl.pma_request"]
-reason = "each flush request flop samples its own domain's raw reset pin, so the flush starts one clock after the pin falls; the pin is held for at least two edges, so a request caught metastable settles at the next edge, and the request reaches the far domain only through a synchronizer"
+to     = ["reset_ctrl.core_request", "reset_ctrl.pma_request", "reset_ctrl.pma_pin_request"]
+reason = "each flush request flop samples its own domain's raw reset pin, so the flush starts one clock after the pin falls; the pin is held for at least two edges, so a request caught metastable settles at the next edge, and the request reaches the far domain only through a synchronizer; pma_pin_request samples pma_rst_n on core_clk, which a pulse over two pma_clk edges (over 1.286 ns) meets cleanly at one core edge at least, and holds the core-side flush until the pma request has crossed, so a metastable first sample only moves the flush by one cycle"
 
 [[crossing]]
 scheme = "reset"
