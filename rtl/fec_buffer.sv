@@ -33,6 +33,7 @@ module fec_buffer
   input  logic         reply_valid,
   input  logic [63:0]  reply_data,
   output logic         reply_ready,
+  output logic [2:0]   reply_free,
 
   // egress FIFO
   output logic         fifo_reserve,
@@ -435,6 +436,7 @@ module fec_buffer
   // ==========================================================================
 
   assign reply_ready = (reply_tail[1:0] != reply_head[1:0]) || (reply_tail[2] == reply_head[2]);
+  assign reply_free  = 3'd4 - (reply_tail - reply_head);
 
   // Only the length and index fields are kept, the other reply bits are zero
   always_ff @(posedge clk) begin

@@ -38,7 +38,8 @@ module fec_encoder #(
 
   output logic         reply_valid,
   output logic [63:0]  reply_data,
-  input  logic         reply_ready
+  input  logic         reply_ready,
+  input  logic [2:0]   reply_free
 );
 
   // One lane holds an entry for up to w + 10 cycles against a block every
@@ -115,6 +116,7 @@ module fec_encoder #(
     .reply_valid        (reply_valid),
     .reply_data         (reply_data),
     .reply_ready        (reply_ready),
+    .reply_free         (reply_free),
     .block_data         (block_data),
     .block_column       (block_column),
     .block_id           (block_id),

@@ -36,6 +36,7 @@ module fec_ingress
   output logic              reply_valid,
   output logic [63:0]       reply_data,
   input  logic              reply_ready,
+  input  logic [2:0]        reply_free,
 
   output logic [255:0]      block_data   [BLOCKS],
   output logic [5:0]        block_column [BLOCKS],
@@ -129,6 +130,26 @@ module fec_ingress
   assign port_load = !port_valid | port_pop;
   assign skid_load = port_valid & !port_pop & !skid_valid;
 
+  // Replies leave only between pairs, so a read without a reply slot can
+  // stop the decode for a whole pair. The port takes a word only while each
+  // read that it holds, and this word if it is one, has a slot, so no start
+  // word is ever taken ahead of such a stop.
+  logic       port_read;
+  logic       skid_read;
+  logic       hold_read;
+  logic [2:0] reads_held;
+  logic [2:0] reply_slots;
+  logic       incoming_read;
+  logic       read_room;
+
+  assign port_read     = port_valid & port_start & (port_type == TYPE_READ);
+  assign skid_read     = skid_valid & skid_start & (skid_type == TYPE_READ);
+  assign hold_read     = hold_valid & (hold_type == TYPE_READ);
+  assign reads_held    = 3'(port_read) + 3'(skid_read) + 3'(hold_read);
+  assign reply_slots   = reply_free + 3'(!reply_valid);
+  assign incoming_read = accept & ingress_start & (ingress_type == TYPE_READ);
+  assign read_room     = reply_slots > reads_held + 3'(incoming_read);
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       cycle      <= '0;
@@ -146,7 +167,7 @@ module fec_ingress
         skid_valid <= accept;
       end
       // Room next cycle: the skid entry stays empty or is emptied now
-      port_ready <= port_load | (skid_load & !accept);
+      port_ready <= (port_load | (skid_load & !accept)) & read_room;
     end
   end
 
@@ -548,6 +569,9 @@ module fec_ingress
 
   a_tail_room : assert property (@(posedge clk) disable iff (!rst_n || flush)
     !(word_write || fill) || tail_free);
+
+  a_read_no_wait : assert property (@(posedge clk) disable iff (!rst_n || flush)
+    !(read_request && reply_valid) || reply_ready);
 
   a_hold_start_only : assert property (@(posedge clk) disable iff (!rst_n || flush)
     !(take && !port_start) || !park);

@@ -54,6 +54,7 @@ module foraker_fec #(
   logic         reply_valid;
   logic [63:0]  reply_data;
   logic         reply_ready;
+  logic [2:0]   reply_free;
 
   logic         fifo_reserve;
   logic         fifo_room;
@@ -123,7 +124,8 @@ module foraker_fec #(
     .parity_ready    (parity_ready),
     .reply_valid     (reply_valid),
     .reply_data      (reply_data),
-    .reply_ready     (reply_ready)
+    .reply_ready     (reply_ready),
+    .reply_free      (reply_free)
   );
 
   // Ingress is shut from the moment either reset pin falls, and while the
@@ -155,6 +157,7 @@ module foraker_fec #(
     .reply_valid     (reply_valid),
     .reply_data      (reply_data),
     .reply_ready     (reply_ready),
+    .reply_free      (reply_free),
     .fifo_reserve    (fifo_reserve),
     .fifo_room       (fifo_room),
     .fifo_push       (fifo_push),
