@@ -8,7 +8,7 @@
 
 # CLOCK_STAGE names an earlier database, to judge the tree before routing
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : ""}]
-foreach candidate {final 6_eco 5_route 4_cts} {
+foreach candidate {final 6_trunks 6_eco_final 6_eco 5_route 4_cts} {
   if {$stage eq "" && [file exists build/pnr/$candidate.odb]} {
     set stage $candidate
   }

@@ -4,14 +4,8 @@
 
 source flow/common.tcl
 
-# The last ECO database wins when it is newer than the one before it.
-set source build/pnr/5_route.odb
-foreach later {6_eco 6_eco_final 6_trunks} {
-  if {[file exists build/pnr/$later.odb]
-      && [file mtime build/pnr/$later.odb] >= [file mtime $source]} {
-    set source build/pnr/$later.odb
-  }
-}
+# The trunk stage's database is the declared input of this stage
+set source build/pnr/6_trunks.odb
 puts "finish.tcl: from $source"
 read_db $source
 

@@ -13,7 +13,7 @@ if {[info exists ::env(RULE_REPORT_DB)]} {
   set layout $::env(RULE_REPORT_DB)
 } else {
   set layout ""
-  foreach candidate {final 6_eco 5_route} {
+  foreach candidate {final 6_trunks 6_eco_final 6_eco 5_route} {
     if {[file exists build/pnr/$candidate.odb]} {
       set layout build/pnr/$candidate.odb
       break
