@@ -211,8 +211,11 @@ model_test:
 check_floorplan: $(PNR)/3_place.odb
 	python3 flow/check_floorplan.py
 
+# Directed runs at both lane counts, outside the sign-off bench
+include tb/bench.mk
+
 # The project's test command: the function checks that CI runs on every landing
-test: model_test
+test: model_test bench_cases
 	signoff run signoff/foraker_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test
 
 # Continuous integration: function checks, then the flow through placement,

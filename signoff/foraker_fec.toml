@@ -30,6 +30,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out to zero; the test enables of the clock gates that synthesis infers are joined to test_mode at placement, and are held inactive here as in functional mode"
 
+# Directed runs of the bench beyond the twelve of the design description,
+# for coverage and mutants
+
+[[extra_bench]]
+top       = "foraker_fec_tb"
+files     = ["tb/fec_reference_pkg.sv", "tb/foraker_fec_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reply_hold", "+test=pma_short_reset"]
+
 # Faults the testbench must catch
 
 [[fault]]

@@ -13,6 +13,9 @@ module foraker_fec_tb;
   localparam realtime WATCHDOG      = 150000.0;
   localparam int      FULL_LENGTH   = MAX_INFO_WORDS;
 
+  // lane count of dut, set to 1 together with the instance by the one-lane build
+  localparam int      LANES         = 2;
+
   // Old words may still leave for a few PMA cycles after core_rst_n falls,
   // until the flush crosses into the PMA domain.
   localparam realtime RESET_WINDOW  = 16.0;
@@ -35,6 +38,9 @@ module foraker_fec_tb;
   localparam realtime EDGE_LEAD     = 0.05;
   localparam realtime PMA_LEAD      = 0.005;
 
+  // least distance of a reset pin edge from a pma edge
+  localparam realtime PIN_MARGIN    = 0.02;
+
   // longest wait of the framer on ingress_ready
   localparam int      READY_LIMIT   = 5000;
 
@@ -44,6 +50,7 @@ module foraker_fec_tb;
   localparam int      PACE_LATE     = 2;
   localparam int      PACE_EVEN     = 3;
   localparam int      PACE_LAST     = 4;
+  localparam int      PACE_LINE     = 5;
   localparam int      BURST_MARGIN  = 6;
 
   // information patterns
@@ -130,6 +137,10 @@ module foraker_fec_tb;
     core_cycle     <= core_cycle + 1;
     core_edge_time  = $realtime;
   end
+
+  function automatic realtime next_core_edge(realtime after);
+    return core_edge_time + core_period * ($floor((after - core_edge_time) / core_period) + 1.0);
+  endfunction
 
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -707,9 +718,20 @@ module foraker_fec_tb;
     end
   endtask
 
-  task automatic put_word(logic start, logic [1:0] kind, logic [3:0] profile, logic [63:0] data);
+  function automatic void late_word(string label, longint offered, longint latest);
+    if (latest == offered)
+      fail($sformatf("%s offered in cycle %0d is not taken in that cycle", label, offered));
+    else
+      fail($sformatf("%s offered in cycle %0d is not taken by cycle %0d, the latest the pacing contract allows",
+                     label, offered, latest));
+  endfunction
+
+  // A word given a latest cycle fails the test if it is still held then.
+  task automatic put_word(logic start, logic [1:0] kind, logic [3:0] profile, logic [63:0] data,
+                          longint latest = -1, string label = "");
     logic [63:0] noise;
     int          waited;
+    longint      offered;
     noise           = random64();
     ingress_valid   = 1'b1;
     ingress_start   = start;
@@ -718,12 +740,17 @@ module foraker_fec_tb;
     ingress_data    = data;
     waited          = 0;
     @(posedge core_clk);
+    offered = core_cycle;
     while (ingress_ready !== 1'b1) begin
+      if (latest >= 0 && core_cycle >= latest)
+        late_word(label, offered, latest);
       waited++;
       if (waited > READY_LIMIT)
         fail($sformatf("ingress_ready low for %0d cycles", READY_LIMIT));
       @(posedge core_clk);
     end
+    if (latest >= 0 && core_cycle > latest)
+      late_word(label, offered, latest);
     last_taken = core_cycle;
     settle();
     ingress_valid = 1'b0;
@@ -793,6 +820,45 @@ module foraker_fec_tb;
     else
       wait_until(next_slot);
     send_codeword(profile, pacing, words);
+  endtask
+
+  // Information words at once, in a late burst or at line pace, the last two
+  // ending reserve cycles early to leave room for configuration words. A word
+  // must be taken by the latest cycle that the pacing contract allows from the
+  // start word as taken, or with on_time in the cycle it is offered.
+  task automatic send_paced(int profile, int pacing, int reserve = 0, bit on_time = 1'b0);
+    int     length;
+    int     last_index;
+    int     n;
+    longint start;
+    longint last_word;
+    longint line_lag;
+    longint offer;
+    longint latest;
+
+    length     = framer_table[profile];
+    last_index = 2 * length - 1;
+    n          = codeword_total;
+    wait_until(next_slot);
+    put_word(1'b1, 2'b00, 4'(profile), info_word(0), on_time ? next_slot : -1,
+             $sformatf("codeword %0d start word", n));
+    start      = last_taken;
+    slot_start = start;
+    next_slot  = start + line_cycles(length);
+    last_word  = next_slot - 1 - reserve;
+
+    for (int k = 1; k <= last_index; k++) begin
+      line_lag = (1286 * (last_index - k)) / 1000;
+      case (pacing)
+        PACE_LINE: offer = last_word - line_lag;
+        PACE_LAST: offer = last_word - (last_index - k);
+        default:   offer = core_cycle;
+      endcase
+      latest = on_time ? offer : next_slot - 1 - ((LANES == 1) ? line_lag : 0);
+      wait_until(offer);
+      put_word(1'b0, 2'b00, 4'b0, info_word(k), latest,
+               $sformatf("codeword %0d word %0d (start word taken in cycle %0d)", n, k, start));
+    end
   endtask
 
   // ==========================================================================
@@ -884,6 +950,68 @@ module foraker_fec_tb;
     @(posedge core_clk);
     #0.45;
     pma_rst_n = 1'b1;
+  endtask
+
+  // pma_rst_n low over exactly two pma edges, falling fall_lead and rising
+  // rise_lead ahead of a core edge, with a start word offered in the core
+  // cycle of the rise. ingress_ready must be low at every core edge from the
+  // fall up to the first one after the rise.
+  task automatic pma_reset_with_start(int profile, realtime fall_lead, realtime rise_lead);
+    realtime pma_edge;
+    realtime fall_time;
+    realtime rise_time;
+    realtime rise_edge;
+    int      n;
+    int      checked;
+
+    while (ingress_ready !== 1'b1)
+      wait_cycles(1);
+    @(posedge pma_clk);
+    pma_edge  = $realtime;
+    fall_time = next_core_edge(pma_edge + fall_lead + PIN_MARGIN) - fall_lead;
+    rise_edge = next_core_edge(pma_edge + 2.0 * PMA_PERIOD + rise_lead + PIN_MARGIN);
+    rise_time = rise_edge - rise_lead;
+    n         = codeword_total;
+    checked   = checked_codewords;
+    if (verbose)
+      $display("pma_rst_n low from %0.3f ns to %0.3f ns over pma edges %0.3f and %0.3f ns, core edge %0.3f ns",
+               fall_time, rise_time, pma_edge + PMA_PERIOD, pma_edge + 2.0 * PMA_PERIOD, rise_edge);
+
+    fork
+      begin
+        #(fall_time - $realtime);
+        pma_rst_n = 1'b0;
+        #(rise_time - fall_time);
+        pma_rst_n = 1'b1;
+      end
+
+      begin
+        #(fall_time - $realtime);
+        do begin
+          @(posedge core_clk);
+          if (ingress_ready !== 1'b0 && $realtime > rise_time)
+            fail($sformatf("ingress_ready high at the first core edge, %0.3f ns after pma_rst_n rose at %0.3f ns",
+                           $realtime - rise_time, rise_time));
+          else if (ingress_ready !== 1'b0)
+            fail($sformatf("ingress_ready high at the core edge %0.3f ns after pma_rst_n fell at %0.3f ns",
+                           $realtime - fall_time, fall_time));
+        end while ($realtime < rise_edge - 0.001);
+      end
+
+      begin
+        while ($realtime < rise_edge - core_period - 0.001)
+          @(posedge core_clk);
+        settle();
+        send_codeword(profile);
+      end
+    join
+
+    if (codeword_total != n + 1 || codeword_optional[n])
+      fail($sformatf("start word offered as pma_rst_n rose at %0.3f ns taken in cycle %0d, before the flush ended",
+                     rise_time, slot_start));
+    drain();
+    if (checked_codewords != checked + 1)
+      fail($sformatf("codeword %0d, started after pma_rst_n rose at %0.3f ns, did not leave", n, rise_time));
   endtask
 
   task automatic wait_pair_word(int position);
@@ -1355,6 +1483,86 @@ module foraker_fec_tb;
       expect_count(checked_codewords, count, "codewords checked");
   endtask
 
+  // Every information word at its latest cycle under the one-lane pacing, and
+  // every start word in the first cycle of its slot
+  task automatic run_line_rate();
+    int  profile;
+    int  length;
+    int  count;
+    real spacing;
+
+    profile = 0;
+    length  = FULL_LENGTH;
+    count   = 12;
+    if (length_arg > 0) begin
+      profile = 5;
+      length  = legal_length(length_arg);
+      write_profile(profile, length);
+      wait_cycles(2);
+    end
+    $display("line rate at L = %0d, line slot %0d cycles", length, line_cycles(length));
+
+    next_slot = core_cycle;
+    for (int i = 0; i < count; i++)
+      send_paced(profile, PACE_LINE, 0, 1'b1);
+    drain();
+
+    expect_count(checked_codewords, count, "codewords checked");
+    expect_count(checked_pairs, count / 2, "pairs");
+    spacing = mean_spacing(0, count - 1);
+    if (spacing != real'(line_cycles(length)))
+      fail($sformatf("mean start spacing %0.3f cycles, not the line slot of %0d", spacing, line_cycles(length)));
+    $display("FIGURE line_rate_cycles %0.3f", spacing);
+  endtask
+
+  // A full head and a short partner that fills its slot late, then profile
+  // reads in the partner's last cycles while the pair leaves. More reads than
+  // the reply queue holds must hold the framer before the next start word is
+  // taken, never after it.
+  task automatic run_reply_hold();
+    int read_counts [2] = '{6, 12};
+
+    write_profile(1, FULL_LENGTH);
+    write_profile(2, 48);
+    wait_cycles(2);
+    next_slot = core_cycle;
+
+    foreach (read_counts[r]) begin
+      send_paced(1, PACE_FAST);
+      send_paced(2, (LANES == 1) ? PACE_LINE : PACE_LAST, read_counts[r]);
+      for (int i = 0; i < read_counts[r]; i++)
+        read_profile(i % 16);
+      send_paced(1, PACE_FAST);
+      send_paced(1, PACE_FAST);
+      drain();
+    end
+
+    expect_count(checked_codewords, 8, "codewords checked");
+    expect_count(checked_pairs, 4, "pairs");
+    expect_count(checked_replies, 18, "replies");
+  endtask
+
+  // Short PMA resets at many phases of the rise against core_clk
+  task automatic run_pma_short_reset();
+    int      count;
+    realtime fall_lead;
+    realtime rise_lead;
+
+    count = 40;
+    write_profile(1, MIN_INFO_WORDS);
+    drain();
+    for (int i = 0; i < count; i++) begin
+      fall_lead = 0.005 + 0.295 * real'((23 * i) % count) / real'(count - 1);
+      rise_lead = 0.005 + 0.295 * real'((17 * i) % count) / real'(count - 1);
+      pma_reset_with_start(i % 2, fall_lead, rise_lead);
+    end
+
+    expect_count(reset_count, count, "resets");
+    expect_count(checked_codewords, count, "codewords checked");
+    if (dropped_codewords != 0 || cut_codewords != 0)
+      fail($sformatf("%0d codewords dropped and %0d cut by the resets", dropped_codewords, cut_codewords));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1372,18 +1580,21 @@ module foraker_fec_tb;
 
     start_block();
     case (test_name)
-      "workload":   run_workload();
-      "densest":    run_densest();
-      "profiles":   run_profiles();
-      "config":     run_config();
-      "malformed":  run_malformed();
-      "core_reset": run_core_reset();
-      "pma_reset":  run_pma_reset();
-      "backlog":    run_backlog();
-      "late_burst": run_late_burst();
-      "random":     run_random(1'b0);
-      "resets":     run_random(1'b1);
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "densest":         run_densest();
+      "profiles":        run_profiles();
+      "config":          run_config();
+      "malformed":       run_malformed();
+      "core_reset":      run_core_reset();
+      "pma_reset":       run_pma_reset();
+      "backlog":         run_backlog();
+      "late_burst":      run_late_burst();
+      "line_rate":       run_line_rate();
+      "reply_hold":      run_reply_hold();
+      "pma_short_reset": run_pma_short_reset();
+      "random":          run_random(1'b0);
+      "resets":          run_random(1'b1);
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("%s: %0d codewords checked (%0d pairs, %0d alone), %0d dropped, %0d cut, %0d replies",
