@@ -37,7 +37,7 @@ The findings of the first review are listed below.
      - The line-rate budget covered only full length. A table with heavy early columns broke line rate at 40 words with one lane.
      - serious
      - The generator holds the per-length rule at one lane for every length, with each block costing at least four cycles, and finds the densest profile.
-     - generator rejecting the bad table in tests/cases/, schedule model at one and two lanes, ``+test=densest``
+     - generator rejecting the bad table in tests/cases/, schedule model at one and two lanes, ``+test=densest``, ``+test=line_rate`` (one lane at L = 114 and L = 111, run by ``make bench_cases``)
    * - R4
      - Rotator wires ran east to west on M6 with the clock trunks, about 1,530 tracks needed against at most 1,750.
      - serious
@@ -96,7 +96,7 @@ The findings of the first review are listed below.
    * - M4
      - ASAP7 has no scan flop with an asynchronous reset, so the synchronizers were outside the chains.
      - minor
-     - Synchronizers of two plain scan flops with the raw reset ANDed on the output, bypassed in test_mode.
+     - Synchronizers of two plain scan flops whose output is the second stage, bypassed in test_mode. The ports are gated by the raw pins instead.
      - scan shift simulation through every chain
    * - M5
      - Replies had no crossing and never left without traffic.
@@ -148,8 +148,8 @@ are listed below.
    * - S4
      - The ingress took codewords while a PMA-only reset held the readout in reset.
      - serious
-     - ingress_ready is low while the core side is flushed, and the ingress then discards up to the next start word.
-     - ``+test=pma_reset`` (1 us reset with the framer offering a codeword)
+     - ingress_ready is low from the fall of pma_rst_n and while the core side is flushed, and the ingress then discards up to the next start word. A core_clk flop that samples pma_rst_n holds the core-side flush until the PMA request has crossed, so a short PMA reset cannot open the ingress early.
+     - ``+test=pma_reset`` (1 us reset with the framer offering a codeword), ``+test=pma_short_reset`` (short resets at many phases of the rise against core_clk, run by ``make bench_cases`` at both lane counts)
    * - S5
      - One domain's raw reset reached the other domain's running flops without synchronization.
      - serious
@@ -247,8 +247,8 @@ why it misses.
 4. Open observations
 ====================
 
-The item below was found by reasoning about the interface and has no run
-yet.
+The item below was found by reasoning about the interface. It has since been
+mended, and the run that covers it is named.
 
 .. list-table::
    :header-rows: 1
@@ -260,5 +260,13 @@ yet.
        ingress_ready low, because the reply queue drains only between pairs.
        A framer that keeps P2 could then be held past its own deadline
        through no fault of its own.
-     - Not run. The pacing contract of the Interface Specification, section
-       2.3, does not yet say how reads count against P2 while a pair leaves.
+     - Mended. The ingress takes a word only while every read that it holds,
+       and the word offered if it is a read, has a slot in the reply register
+       or the reply queue, so ingress_ready falls before the framer can offer
+       a start word behind the reads (Interface Specification, section 4.1).
+       The next start word is then taken later and counts its t(n) from that
+       take, so D holds. Holding the framer is allowed, since a read costs a
+       PMA word on the line and configuration words after a slot delay the
+       next codeword like a pause (Interface Specification, section 2.3).
+       Covered by ``+test=reply_hold`` at both lane counts, run by
+       ``make bench_cases``.

@@ -240,8 +240,11 @@ pma_clk     FIFO read side, gearbox,    1.286 ns (777.6 MHz)  10 ns
 ==========  ==========================  ====================  ========
 
 The two domains cross only inside the block, in the egress FIFO and the flush
-handshake, and those crossings are constrained there. The chip needs no phase
-or frequency relation between the two clocks.
+handshake, and those crossings are constrained there. The two clocks need no
+phase relation. Each runs at its rated frequency within ±0.1%, and neither
+stops while the other runs with codewords in flight. DEPART_DELAY, the
+shortest profile length and the block's solve bound and timers are derived
+for these two frequencies.
 
 5.2 Insertion delay
 -------------------
@@ -313,7 +316,8 @@ two pins are described below.
 Item                            core_rst_n                    pma_rst_n
 ==============================  ============================  ============================
 Domain                          core_clk                      pma_clk
-Port when the pin falls         ingress_ready low at once     egress_valid low at once
+Port when the pin falls         ingress_ready low at once     egress_valid and ingress_ready
+                                                              low at once
 Flops reset                     two core_clk edges after the  two pma_clk edges after the
                                 pin falls                     pin falls
 Flops released                  two core_clk edges after the  two pma_clk edges after the
@@ -322,10 +326,10 @@ Minimum length                  two rising edges of a         two rising edges o
                                 running core_clk              running pma_clk
 ==============================  ============================  ============================
 
-ingress_ready is ANDed with core_rst_n and egress_valid with pma_rst_n, so a
-combinational path runs from each reset pin to its domain's handshake output.
-In test_mode the synchronizers are bypassed and each pin acts on its domain's
-flops directly.
+ingress_ready is ANDed with both reset pins and egress_valid with pma_rst_n,
+so a combinational path runs from each reset pin to ingress_ready and from
+pma_rst_n to egress_valid. In test_mode the synchronizers are bypassed and
+each pin acts on its domain's flops directly.
 
 6.2 Sequencing
 --------------
@@ -340,6 +344,14 @@ run through it. ingress_ready returns about 16 core cycles after the core
 reset is released, depending on the phase of the two clocks, and the framer
 must wait for it.
 
+A PMA reset reaches the core side without waiting for the handshake. A
+core_clk flop samples pma_rst_n and holds the core-side flush from the first
+core edge that sees the pin low until the PMA side's flush request has
+crossed its synchronizer, after which the handshake holds it. ingress_ready
+is therefore low in the first core cycle after pma_rst_n rises, however
+short the reset, and a start word offered then is taken as a new packet when
+ingress_ready rises after the flush.
+
 6.3 Effect at the ports
 -----------------------
 
@@ -353,13 +365,13 @@ Event           Ingress                             Egress                      
 core_rst_n low  ingress_ready low at once           egress_valid low while the PMA      set to 114 in
                                                     side is flushed, which may end a    all entries
                                                     pair early
-pma_rst_n low   ingress_ready low while the core    egress_valid low at once            kept
-                side is flushed
+pma_rst_n low   ingress_ready low at once and       egress_valid low at once            kept
+                while the core side is flushed
 ==============  ==================================  ==================================  =============
 
-Either reset drops each codeword that has not completely left, and a core
-reset also drops the queued profile replies. After the flush the ingress
-discards words up to the next start word.
+Either reset drops each codeword that has not completely left and the queued
+profile replies. After the flush the ingress discards words up to the next
+start word.
 
 
 7. Scan

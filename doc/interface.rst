@@ -41,6 +41,10 @@ egress_reply       out  1      pma_clk   east   word is a profile reply
 In the RTL, scan_en and scan_in are unused. The timing mode is set by
 test_mode and scan_en (both 0 in func, both 1 in shift).
 
+The two clocks need no phase relation. Each runs at its rated frequency
+within ±0.1%, and neither stops while the other runs with codewords in
+flight.
+
 
 2. Ingress stream
 =================
@@ -51,20 +55,21 @@ test_mode and scan_en (both 0 in func, both 1 in shift).
 A word is taken in a core_clk cycle in which ingress_valid and ingress_ready
 are both high. ingress_type and ingress_profile are read only on a word with
 ingress_start = 1. Every ingress input is registered on entry, and
-ingress_ready comes from a flop through the reset gating of section 4. A word
+ingress_ready comes from a flop through the reset gating of section 5. A word
 taken in cycle c reaches the packet decode in cycle c + 1 at the earliest. When
 the decode stops, one more word can be taken into a skid entry, after which
 ingress_ready is low until the skid entry has moved on. The packet types are
 listed below.
 
-=============  ================  ==================================================
+=============  ================  ======================================================
 ingress_type   Packet            Words
-=============  ================  ==================================================
+=============  ================  ======================================================
 2'b00          codeword          the start word and 2L - 1 further information words
-2'b01          profile write     one word, ingress_profile = index, ingress_data[6:0] = L
+2'b01          profile write     one word, ingress_profile = index,
+                                 ingress_data[6:0] = L, other data bits ignored
 2'b10          profile read      one word, ingress_profile = index, data ignored
 2'b11          unknown           one word, discarded
-=============  ================  ==================================================
+=============  ================  ======================================================
 
 Information word k of a codeword (k = 0 to 2L - 1) carries information bits
 64k to 64k + 63, with ingress_data[b] = information bit 64k + b. The start
@@ -91,6 +96,8 @@ its t(n).
 * P2. Every word of codeword n, and every configuration word that follows it
   before codeword n + 1, is offered no later than t(n) + S(L(n)) - 1.
   Configuration packets take stream slots like any other word.
+  Configuration words after t(n) + S(L(n)) - 1 are allowed and delay
+  codeword n + 1 like a pause.
 * P3. ingress_valid and the word stay asserted while ingress_ready is low.
 * P4. With ``LANES`` = 1 only, the words of a codeword are not held back
   behind line pace: word k (k = 0 to 2L - 1) is offered no later than
@@ -100,11 +107,17 @@ Nothing else is asked of the framer. It may pause for any time between
 codewords and place the words anywhere inside the slot (early burst, any
 spread and, with two lanes, a late burst). P4 exists because one lane needs
 up to six cycles for a block that arrives in four, so it cannot absorb a
-whole codeword sent at the end of its slot. A framer that also keeps the line clock (one
-full-length codeword every 347 cycles) holds line rate. A profile read costs
-one PMA word (1.286 core cycles) on the line. The buffer absorbs 444 such
-delays, after which ingress_ready is held low until the egress has
-caught up.
+whole codeword sent at the end of its slot. A framer that also keeps the
+line clock (one full-length codeword every 347 cycles) holds line rate.
+With ``LANES`` = 1 this holds while the configuration words of a slot number
+no more than S(L) - 1 less the lane cycles of the rule in section 2 of the
+Foraker-FEC Specification (31 at full length, 28 at L = 111).
+
+A profile read costs one PMA word (1.286 core cycles) on the line. The buffer
+absorbs 444 such delays, after which ingress_ready is held low until the
+egress has caught up. Reads can also hold ingress_ready low while a pair
+leaves (section 4.1), and a start word held behind them takes its t(n) from
+the cycle in which it is taken.
 
 
 3. Egress stream
@@ -132,11 +145,19 @@ L + 19, L + 20     p(11)[127:0], p(11)[255:128]
 =================  ==================================================
 
 egress_start is high on the first PMA word of a pair and of a lone codeword.
-egress_valid is low between pairs when no data is due and never low inside a
-pair. The pair headed by A starts to leave at max(end of the previous pair,
-t(A) + DEPART_DELAY) core cycles. B joins the pair only if it started before
+egress_valid is low between pairs when no data is due, and low inside a pair
+only after an early end (section 4.1) or a reset (section 5). The pair headed by A starts to leave
+at max(end of the previous pair, t(A) + DEPART_DELAY) core cycles. B joins
+the pair only if its start word was decoded (after any early-end fill) before
 the departure and t(B) - t(A) <= PAIR_JOIN_LIMIT (355), and otherwise A
 leaves alone and B heads the next pair.
+
+When the egress is idle and no reply goes first, the first word of the pair
+is at the port from the third pma_clk rising edge after the core_clk edge
+that comes DEPART_DELAY + 6 cycles after the one that took A's start word.
+That is 6 core_clk cycles plus 2 to 3 pma_clk cycles (8.57 to 9.86 ns at the
+rated clocks) after the core_clk edge DEPART_DELAY cycles after the take, and
+the PMA samples the word one pma_clk cycle later.
 
 3.2 Reply word
 --------------
@@ -155,10 +176,23 @@ other data bits    0
 =================  ============================================
 
 Replies wait in a 4-entry queue and leave in the order of their reads, between
-pairs or at once when no pair is leaving. A reply that is queued when a pair
-is due goes first and delays the pair by one PMA word. A reply never splits a
-pair, so it can leave before codewords that were taken earlier but have not
-yet departed.
+pairs or at once when no pair is leaving. A reply never splits a pair, so it
+can leave before codewords that were taken earlier but have not yet departed.
+On an idle egress the reply is at the port from the third pma_clk rising edge
+after the core_clk edge that comes 6 cycles after the one that took its read
+(6 core_clk cycles plus 2 to 3 pma_clk cycles, 8.57 to 9.86 ns at the rated
+clocks).
+
+The decode handles at most one read every two cycles. For the order of
+replies and pairs, a read therefore counts from the cycle in which the port
+takes it, or from two cycles after the read before it counts if that is
+later. A read that counts from less than DEPART_DELAY cycles after the start
+word of A was taken is answered before the pair headed by A, and a later read
+after that pair. If the previous pair is still leaving at
+t(A) + DEPART_DELAY, the replies queued when its last word is read from the
+buffer go first instead (Foraker-FEC Specification, section 4.3). At most
+four replies go ahead of a pair that is due, and each delays it by one PMA
+word. The others follow the pair.
 
 
 4. Requests that meet
@@ -179,16 +213,27 @@ profile is in flight                     word is taken after the write use the n
 Profile read after a write               stream order: the reply gives the written L, or the old L
                                          if the write was out of range
 Profile write with L out of range        discarded, entry unchanged
-Start word of any type while a           not taken at first. ingress_ready is low while the block
-codeword still expects words (early      fills the codeword with zero information words, which is
-end)                                     then encoded and sent normally. The start word is then
-                                         taken and handled as a new packet
+Start word of any type while a           taken at the port at once, with t(n) of that cycle.
+codeword still expects words (early      ingress_ready is then low while the block fills the
+end)                                     codeword with zero information words, which is then
+                                         encoded and sent normally. If the fill ends after its
+                                         pair has departed, egress_valid can be low inside that
+                                         pair. The start word is then handled as a new packet
 Unknown type (2'b11)                     the start word is taken and discarded
 Word with ingress_start = 0 outside a    taken and discarded, including the words that follow an
 codeword (stray data)                    unknown type
-Reply queued when a pair is due          the reply goes first and the pair follows one PMA word later
+Reply queued when a pair is due          the reply goes first and the pair follows one PMA word
+                                         later. At most four replies go ahead of a due pair
+                                         (section 3.2)
 Reply queued while a pair is leaving     the reply waits for the end of the pair
-Fifth outstanding reply                  ingress_ready is low until a queue entry is free
+Five profile reads outstanding           a read is outstanding from the cycle in which the port
+                                         takes it to the cycle in which its reply is copied from
+                                         the queue into the egress read pipeline, both included
+                                         (Foraker-FEC Specification, section 4.3).
+                                         ingress_ready is low in every cycle that follows a cycle
+                                         with five reads outstanding. Replies leave only between
+                                         pairs, so while a pair leaves this can hold
+                                         ingress_ready low for the rest of the pair
 =======================================  ==========================================================
 
 4.2 Internal resources
@@ -213,7 +258,9 @@ Accumulator slot                        a codeword's updates wait until the prev
 Accumulator read port                   the solver's read first, the lane stalls one cycle
 Accumulator row read and written at     the lane forwards the word being written
 one edge
-Block queue full (two blocks)           ingress_ready low until a block is retired
+Block store full (three blocks, four    ingress_ready low until an entry is retired. An entry is
+with ``LANES`` = 1)                     held from the first word of its block until every lane
+                                        has issued the block's updates
 ======================================  ==========================================================
 
 
@@ -222,8 +269,9 @@ Block queue full (two blocks)           ingress_ready low until a block is retir
 
 Each domain's reset is asserted at once and released two clocks of that domain
 after the pin rises. A reset needs at least two edges of a running clock. No
-port transfers a word while its own domain is in reset or flushed. The outcome
-of each reset alone is listed below.
+port transfers a word while its own domain is in reset or flushed, and the
+ingress takes no word while pma_rst_n is low. The outcome of each reset alone
+is listed below.
 
 =========================  ===========================================================
 Event                      Outcome
@@ -232,9 +280,10 @@ core_rst_n alone           ingress_ready low at once. Every codeword that has no
                            completely left is dropped on both sides, together with the
                            queued replies. egress_valid is low while the PMA side is
                            flushed and may end a pair early. Profile table set to 114
-pma_rst_n alone            egress_valid low at once. The core side is flushed as well,
-                           so ingress_ready is low and every codeword that has not
-                           completely left is dropped. The profile table is kept
+pma_rst_n alone            egress_valid and ingress_ready low at once. The core side is
+                           flushed as well, so ingress_ready stays low, and every
+                           codeword that has not completely left is dropped, together
+                           with the queued replies. The profile table is kept
 Both resets                as each alone, with the table set to 114
 =========================  ===========================================================
 
@@ -258,6 +307,9 @@ cycle after pma_rst_n rises
 First pma_clk cycle after            egress_valid low. The first word given is the egress_start
 pma_rst_n rises                      word of a codeword, pair or reply taken after the flush
 ===================================  =============================================================
+
+The first core cycle after a pin rises is the one that ends with the first
+core_clk rising edge after the rise, and the first pma_clk cycle likewise.
 
 
 6. What is free

@@ -94,8 +94,13 @@ Full-length codeword on the line       347.22 core cycles
 Ingress spacing at line rate           one full-length codeword every 347 cycles
 =====================================  ===========================================
 
-A full-length codeword needs 228 ingress words, so each 347-cycle slot leaves
-119 ingress cycles for configuration packets.
+A full-length codeword needs 228 ingress words, so with two lanes each
+347-cycle slot leaves 119 ingress cycles for configuration packets. One lane
+takes a codeword's words no faster than it retires their updates (section 2),
+and configuration words follow those words in the stream. With ``LANES`` = 1
+a slot therefore keeps line rate while its configuration words number no more
+than floor(2.572 x (L + 21)) - 1 less the lane cycles of the section 2 rule
+(31 at full length, 28 at L = 111).
 
 
 2. Base matrix
@@ -132,7 +137,10 @@ P0_SHIFT (X) and P0_MID_ROW (K0). The generated table has 300 updates at full le
 347 cycles. The densest profile, the length with the least slack under the
 rule, is L = 111, where one lane needs 310 of 339 cycles (29 cycles of slack).
 The model checks the rule at ``LANES`` = 1 and 2, and the testbench runs the
-densest profile at its own line time.
+densest profile at its own line time. The ``line_rate`` test, which
+``make bench_cases`` runs with ``LANES`` = 1 at L = 114 and L = 111, offers
+every word at its latest cycle under P4 of the pacing contract and checks
+that the start words keep the line slot.
 
 
 3. Profile lengths
@@ -176,10 +184,11 @@ where t_A is the core cycle in which A's start word was taken and D is
 DEPART_DELAY. With D fixed, the egress is the ingress delayed by a constant
 while the framer is at line rate, so a change of profile opens no gap.
 
-B joins the pair only if it has started by the departure time and
-t_B - t_A <= PAIR_JOIN_LIMIT (355 cycles). Otherwise A leaves alone and the
-next pair is headed by B. At line rate B always joins, and a lone codeword
-appears only when traffic stops after an odd codeword or the framer pauses.
+B joins the pair only if its start word was decoded (after any early-end
+fill) before the departure and t_B - t_A <= PAIR_JOIN_LIMIT (355 cycles).
+Otherwise A leaves alone and the next pair is headed by B. At line rate B
+always joins, and a lone codeword appears only when traffic stops after an
+odd codeword or the framer pauses.
 
 The join limit is needed because the framer may pause between codewords. A
 B that starts just before A's departure after a pause, and then sends its
@@ -221,8 +230,39 @@ a word before it is written, so 477 is the least safe value.
 -----------
 
 Profile read replies wait in a 4-entry queue and leave between pairs, or at
-once when no pair is leaving. A reply that is queued when a pair is due goes
-first and delays the pair by one PMA word. A reply never splits a pair.
+once when no pair is leaving. A reply never splits a pair.
+
+A read reaches the packet decode one cycle after the port takes it, and its
+reply spends one cycle in the ingress reply register before it enters the
+queue. A read that reaches the decode while that register is full waits one
+cycle in the hold register, so the decode handles at most one read every two
+cycles. A reply therefore enters the queue three cycles after its read is
+taken, or two cycles after the reply before it if that is later.
+
+With an idle egress, the pair headed by A falls due two cycles after
+t_A + D, and after a backlog in the cycle after the buffer reads the last
+word of the previous pair. A due pair departs in the first cycle in which no
+reply waits in the queue, or once four replies have gone ahead of it. Each
+reply that goes first delays the pair by one PMA word. A reply that waits for
+room in the egress FIFO holds the pair as well, so replies that enter the
+queue meanwhile also go first. With an idle egress, a lone read taken before
+t_A + D is thus answered before the pair and one taken at t_A + D or later
+after it. After a backlog, a lone read taken at least two cycles before the
+last buffer read of the previous pair is answered first.
+
+The port takes a word only while every read that it holds in the port
+register, the skid entry or the hold register, and the word offered if it is
+a read, has a slot in the reply register or the queue (five slots). A read
+keeps its slot from the cycle in which the port takes it to the cycle in
+which its reply is copied from the queue into the readout's pipeline, which
+is the cycle before the reply is written into the egress FIFO. ingress_ready
+is therefore low in every cycle that follows a cycle with five reads
+outstanding, and a read never waits at the decode for more than one cycle.
+Replies leave only between pairs, so while a pair leaves this can hold the
+framer for the rest of the pair. That is allowed, because a read costs a PMA
+word on the line, and the framer is held before it can offer a start word
+behind the reads, so the next codeword's t is taken later and D still holds.
+The ``reply_hold`` test of ``make bench_cases`` covers this case.
 
 4.4 Sustained rate
 ------------------
@@ -351,9 +391,17 @@ has been solved.
 
 With ``LANES`` = 2 each lane owns one bank of four macros (rows 0 to 5 in
 lane 0, rows 6 to 11 in lane 1, row 6b + k stored at index k). With ``LANES``
-= 1 all twelve rows are in one bank of four macros. The block queue from the
-ingress holds two blocks, and a block is retired once every lane has issued
-its updates for it.
+= 1 all twelve rows are in one bank of four macros.
+
+The block store of the ingress has three entries with ``LANES`` = 2 and four
+with ``LANES`` = 1. An entry is held from the first word of its block until
+every lane has issued all the block's updates, the last of them has passed
+U1, and the registered free and ready logic of the ingress has seen the
+release. That takes about w + 10 cycles, where w is the number of the block's
+updates that one lane issues. At line pace a block arrives every 5.144
+cycles, so one lane, which issues every update of a column itself, needs the
+fourth entry. While every entry is held, ingress_ready is low until one is
+retired.
 
 
 7. Parity solver
@@ -410,11 +458,12 @@ Each domain has its own reset synchronizer, built from two plain flops. Its
 output rst_n_d is the second stage, so the reset reaches the flops two clocks
 after the pin falls and is released two clocks after it rises. In
 ``test_mode`` the output is the raw pin. All other flops are plain flops that
-take the reset synchronously, and the raw pin reaches no flop's data input
-except the flush request's (section 8.3). A reset needs at least two edges of
-a running clock. ingress_ready and egress_valid are ANDed with their own
-domain's raw reset pin, so neither port transfers a word from the moment the
-pin falls.
+take the reset synchronously, and the raw pins reach no flop's data input
+except those of the flush requests req_c, req_p and pin_c (section 8.3). A
+reset needs at least two edges of a running clock. egress_valid is ANDed with
+the raw pma_rst_n and ingress_ready with both raw pins, so neither port
+transfers a word from the moment its own domain's pin falls, and the ingress
+takes none from the moment pma_rst_n falls.
 
 8.3 Flush handshake
 -------------------
@@ -433,14 +482,27 @@ ack_c      req_c synchronized into the PMA domain and back into core
 req_p      PMA flop, set while pma_rst_n or rst_n_p is low, cleared once
            ack_p is seen
 ack_p      req_p synchronized into core and back into the PMA domain
-flush_c    req_c OR ack_c OR sync(req_p)
+pin_c      core flop, set at every core edge that sees pma_rst_n low, held
+           until sync(req_p) is seen or rst_n_c is low
+flush_c    req_c OR ack_c OR sync(req_p) OR pin_c
 flush_p    req_p OR ack_p OR sync(req_c)
 =========  =================================================================
 
 flush_c clears the core side of the FIFO, the readout, the buffer contexts,
-the lanes, the solver and the ingress parser. The profile table is not
-flushed and is reset only by core reset. flush_p clears the read pointer, the
-gearbox and egress_valid.
+the lanes, the solver, the ingress parser, the ingress reply register and the
+reply queue. The profile table is not flushed and is reset only by core
+reset. flush_p clears the read pointer, the gearbox and egress_valid.
+
+A PMA reset can end before req_p has crossed, and pin_c keeps the core side
+flushed across that gap. It samples the raw pin on core_clk. A legal pulse
+spans two pma_clk edges, which is longer than one core period, so at least
+one core edge samples it cleanly, and a first sample caught metastable only
+moves the flush by one cycle. The core side is therefore flushed from the
+first core edge that sees pma_rst_n low until the handshake has run, and
+ingress_ready is low in the first core cycle after pma_rst_n rises. A start
+word offered in that cycle is taken when ingress_ready rises after the flush
+and handled as a new packet. The ``pma_short_reset`` test of
+``make bench_cases`` covers this path.
 
 The core write pointer is reset only when ack_c or sync(req_p) is seen, and
 the PMA read pointer only when ack_p or sync(req_c) is seen. A pointer
@@ -451,14 +513,14 @@ legal length (two core edges) still reaches the PMA side.
 
 The ports follow the flush::
 
-    ingress_ready = port_ready AND core_rst_n AND NOT flush_c
+    ingress_ready = port_ready AND core_rst_n AND pma_rst_n AND NOT flush_c
     egress_valid  = valid_reg AND pma_rst_n AND NOT flush_p
 
 As a result, a reset of either domain alone drops every codeword that has not
-completely left, and the ingress discards words up to the next start word.
-The handshake takes two round trips of at most three edges each way, so
-ingress_ready returns about 16 core cycles after the core reset is released.
-The exact count depends on the phase of the two clocks.
+completely left and the queued replies, and the ingress discards words up to
+the next start word. The handshake takes two round trips of at most three
+edges each way, so ingress_ready returns about 16 core cycles after the core
+reset is released. The exact count depends on the phase of the two clocks.
 
 8.4 Modes
 ---------
@@ -773,14 +835,16 @@ tracks.
 
 The M2 rails are joined to the M9 straps by one-column via stacks at every
 crossing. Each macro supply pin on M4 is joined to the M9 straps above it
-by stacks of up to five cut columns, split on M6 and M7 into columns one
-track group apart, since only one V6 or V7 cut fits between two reserved
-tracks. Stacks that a strap only grazes would sit off a group centre and
-reach a reserved track, so the grid script removes their M7 pads and upper
-vias and checks that no power shape is left on a reserved track. It then
-counts the stacks that reach M9 on every macro supply pin and stops if a
-pin has none. The counts are 6 to 8 per pin on the buffer macros and 3 to 4
-on the accumulator macros.
+by stacks of four cut columns, split on M6 and M7 into columns one track
+group apart, since only one V6 or V7 cut fits between two reserved tracks.
+Four columns at the 114 nm cut pitch give an M5 pad of 366 nm, as the kit
+bars a horizontal M5 edge of any multiple of 48 nm (M5.W.3). Stacks that a
+strap only grazes would sit off a group centre and reach a reserved track,
+so the grid script removes their M7 pads and upper vias and checks that no
+power shape is left on a reserved track. It then counts the stacks that
+reach M9 on every macro supply pin and stops if a pin has none. The macro
+stack report of run R5, the first built with this grid script, gives 6 to 8
+stacks per pin on the buffer macros and 3 or 4 on the accumulator macros.
 
 There is no M8. A wide M8 strap over the rails or over a macro blocks the
 stacks of the other net within its 0.5 um spacing, and macro pins beside it
