@@ -1193,6 +1193,10 @@ module foraker_fec_tb;
   endtask
 
   task automatic run_malformed();
+    int     cut_words [4] = '{96, 96, 112, 112};
+    int     port_waits;
+    longint cut_cycle;
+
     // stray words and unknown packets before any codeword
     for (int i = 0; i < 5; i++)
       stray_word();
@@ -1244,6 +1248,38 @@ module foraker_fec_tb;
 
     expect_count(early_ends, 29, "early ends");
     expect_count(checked_codewords, 59, "codewords checked");
+
+    // Start word waiting at the port through a zero fill. A cut leaves 96
+    // words or more, as a longer fill would still be writing the partner when
+    // the pair reads it. One lane falls behind a fill this late in the slot,
+    // as behind a late burst.
+    if (LANES > 1) begin
+      port_waits = 0;
+      foreach (cut_words[i]) begin
+        drain();
+        slot_codeword(0);
+
+        // partner cut in the last cycle of its slot
+        slot_codeword(0, PACE_FAST, cut_words[i]);
+        wait_until(next_slot - 1);
+        if (i % 2 == 0)
+          read_profile(9);
+        else
+          write_profile(9, legal_length(60));
+        cut_cycle = last_taken;
+
+        // next start word at once, its other words held late
+        send_codeword(0, PACE_HOLD);
+        if (slot_start == cut_cycle + 1)
+          port_waits++;
+        slot_codeword(0);
+      end
+      drain();
+
+      expect_count(port_waits, $size(cut_words), "start words taken right behind a cut");
+      expect_count(early_ends, 33, "early ends");
+      expect_count(checked_codewords, 75, "codewords checked");
+    end
   endtask
 
   task automatic run_core_reset();
