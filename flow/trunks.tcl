@@ -27,12 +27,49 @@ set block [ord::get_db_block]
 # (signal 11). Afterwards the copies go, the nets are plain again and the pins
 # are connected back; the script's wire itself is never touched. Ports stay
 # on their nets (a port without a net stops the router, signal 11).
-set held {}
+set routed {}
 set file [open build/pnr/reports/6_trunk_route.txt]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 1] eq "routed"} { lappend held [$block findNet [lindex $line 0]] }
+  if {[lindex $line 1] eq "routed"} { lappend routed [lindex $line 0] }
 }
 close $file
+
+# The router cannot move a held net, so a rule that the script's wiring
+# breaks against another held net, the grid or itself would stay in the
+# final layout. The raw database is checked first, and each marker whose
+# nets are all trunk nets or supplies frees one of its trunk nets, which is
+# then routed like a signal net.
+drt::check_drc -output_file build/pnr/reports/6_trunks_raw_drc.rpt -marker_name trunks_raw
+set released {}
+set file [open build/pnr/reports/6_trunks_raw_drc.rpt]
+set report [read $file]
+close $file
+foreach marker [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
+  set sources [regexp -all -inline {net:\S+} [lindex [split $marker \n] 1]]
+  set trunks {}
+  set signals 0
+  foreach source $sources {
+    set name [string range $source 4 end]
+    if {$name in $routed} {
+      lappend trunks $name
+    } elseif {$name ni {VDD VSS}} {
+      incr signals
+    }
+  }
+  if {$signals > 0 || [llength $trunks] == 0} continue
+  set free 1
+  foreach name $trunks { if {$name in $released} { set free 0 } }
+  if {$free} {
+    lappend released [lindex $trunks 0]
+    puts "trunks.tcl: [lindex $trunks 0] released: [string trim [lindex [split $marker \n] 0]], [string trim [lindex [split $marker \n] 2]]"
+  }
+}
+puts "trunks.tcl: [llength $released] trunk nets released to the router"
+
+set held {}
+foreach name $routed {
+  if {$name ni $released} { lappend held [$block findNet $name] }
+}
 set held_pins {}
 set held_boxes 0
 foreach net $held {
@@ -79,7 +116,13 @@ foreach name [split [string trim [read $file]] \n] {
   incr rerouted
 }
 close $file
-puts "trunks.tcl: $rerouted signal nets to route again round the trunks' via stacks"
+foreach name $released {
+  set net [$block findNet $name]
+  $net setWireType ROUTED
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "trunks.tcl: $rerouted nets to route again round the trunks' via stacks"
 global_route -end_incremental -congestion_report_file build/pnr/reports/6_trunks_congestion.rpt
 
 

@@ -99,7 +99,7 @@ reason = "flush requests and their echoes, single bits held until acknowledged"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["egress_fifo.write_gray", "egress_fifo.read_gray"]
-gated_by = ["reset_ctrl.core_request", "reset_ctrl.pma_request", "reset_ctrl.core_ack_sync.q", "reset_ctrl.pma_ack_sync.q", "reset_ctrl.core_request_sync.q", "reset_ctrl.pma_request_sync.q", "reset_ctrl.core_reset_sync.stage2", "reset_ctrl.pma_reset_sync.stage2"]
+gated_by = ["reset_ctrl.core_request", "reset_ctrl.pma_request", "reset_ctrl.pma_pin_request", "reset_ctrl.core_ack_sync.q", "reset_ctrl.pma_ack_sync.q", "reset_ctrl.core_request_sync.q", "reset_ctrl.pma_request_sync.q", "reset_ctrl.core_reset_sync.stage2", "reset_ctrl.pma_reset_sync.stage2"]
 reason = "egress FIFO pointers, Gray coded and frozen while the far side is not flushed; each pointer synchronizer is cleared by its own side's flush"
 
 [[crossing]]
