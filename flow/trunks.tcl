@@ -39,7 +39,14 @@ close $file
 # final layout. The raw database is checked first, and each marker whose
 # nets are all trunk nets or supplies frees one of its trunk nets, which is
 # then routed like a signal net.
-drt::check_drc -output_file build/pnr/reports/6_trunks_raw_drc.rpt -marker_name trunks_raw
+# The check runs in a child session, since a check in this one leaves the
+# router's state behind for the detailed route below: in run R20 the nets
+# freed so were left open and three held nets shorted.
+set child [open build/pnr/reports/6_trunks_raw_drc.tcl w]
+puts $child "read_db $stage_input"
+puts $child "drt::check_drc -output_file build/pnr/reports/6_trunks_raw_drc.rpt -marker_name trunks_raw"
+close $child
+exec openroad -exit -no_init -threads [thread_count] build/pnr/reports/6_trunks_raw_drc.tcl >@ stdout 2>@ stderr
 set released {}
 set file [open build/pnr/reports/6_trunks_raw_drc.rpt]
 set report [read $file]
@@ -70,34 +77,56 @@ set held {}
 foreach name $routed {
   if {$name ni $released} { lappend held [$block findNet $name] }
 }
-set held_pins {}
-set held_boxes 0
-foreach net $held {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  $itr begin [$net getWire]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire [$shape getTechVia] $x $y STRIPE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+proc hold_trunks {held} {
+  set pins {}
+  set boxes 0
+  foreach net $held {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        }
+        incr boxes
       }
-      incr held_boxes
+    }
+    foreach iterm [$net getITerms] {
+      lappend pins [list $iterm $net]
+      $iterm disconnect
+    }
+    $net setSpecial
+    $net clearGuides
+  }
+  puts "trunks.tcl: [llength $held] trunk nets held as special nets ($boxes shapes), [llength $pins] pins off them for the detailed route"
+  return $pins
+}
+
+proc restore_trunks {held pins} {
+  foreach net $held {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+  }
+  foreach entry $pins {
+    lassign $entry term net
+    $term connect $net
+  }
+  foreach net $held {
+    if {[$net getWire] eq "NULL"} {
+      puts "trunks.tcl: [$net getName] lost its wire in the detailed route"
+      exit 1
     }
   }
-  foreach iterm [$net getITerms] {
-    lappend held_pins [list $iterm $net]
-    $iterm disconnect
-  }
-  $net setSpecial
-  $net clearGuides
 }
-puts "trunks.tcl: [llength $held] trunk nets held as special nets ($held_boxes shapes), [llength $held_pins] pins off them for the detailed route"
+
+set held_pins [hold_trunks $held]
 
 # The signal nets whose wires stood where a trunk pin's via stack had to go
 # (build/pnr/reports/6_trunk_rip.txt) are routed again.
@@ -133,20 +162,49 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 puts "trunks.tcl: detailed route left $violations violations"
 
-foreach net $held {
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-}
-foreach entry $held_pins {
-  lassign $entry term net
-  $term connect $net
-}
-foreach net $held {
-  if {[$net getWire] eq "NULL"} {
-    puts "trunks.tcl: [$net getName] lost its wire in the detailed route"
-    exit 1
+restore_trunks $held $held_pins
+
+# ------------------------------------------------------------------------------
+# Hold margin after the trunks
+# ------------------------------------------------------------------------------
+
+# The new trunk wiring moves clock arrivals by a few picoseconds, which in
+# run R19 took hold at FF from the last repair stage's +10.1 ps to +0.9 ps,
+# below the 6 ps that the block keeps for a top level's flat timing. Hold is
+# repaired again on this stage's extraction, to the last repair stage's
+# margins, with the trunk nets held while the new cells' nets are routed.
+write_db build/pnr/6_trunks_routed.odb
+set spef build/pnr/reports/6_trunks_routed.spef
+eco_extract build/pnr/6_trunks_routed.odb $spef build/pnr/reports/6_trunks_routed_extract.tcl
+foreach corner $corners { read_spef -corner $corner $spef }
+puts "trunks.tcl: routed, on the stage's own extraction"
+report_worst_slack -max
+report_worst_slack -min
+
+# The trunk nets are held before the incremental global route starts, as
+# in the first route: held after it, a trunk net lost its wire in a trial
+# on run R19's database. The new cells' nets are then marked for the
+# incremental route by connecting their pins again.
+set snapshot [eco_snapshot]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10.0 -setup_margin 10.0 -max_buffer_percent 2 -verbose
+set_dont_use $delay_cells
+set held_pins [hold_trunks $held]
+global_route -start_incremental
+set before [lindex $snapshot 0]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $iterm disconnect
+    $iterm connect $net
   }
 }
+eco_legalize_and_reroute $snapshot trunks.tcl \
+  build/pnr/reports/6_trunks_hold_congestion.rpt build/pnr/reports/6_trunks_hold_drc.rpt
+set violations [expr {$violations + [detailed_route_num_drvs]}]
+restore_trunks $held $held_pins
 
 write_db build/pnr/6_trunks.odb
 
