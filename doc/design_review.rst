@@ -161,9 +161,12 @@ are listed below.
 ====================
 
 The default draw of the sign-off mutant check, run on the current RTL with the
-current testbench, leaves the seven survivors below (26 of 30 and 17 of 20
-caught). The hold term of the core flush request, a survivor before, is now
-caught by ``+test=core_reset``. Its last phase holds pma_clk low for 40 ns
+current testbench (run R21), leaves the eight survivors below (26 of 30 and
+16 of 20 caught). The port register's take time loaded in every cycle, a
+survivor of the same draw before, is caught by the last phase of
+``+test=malformed``, in which a start word waits in the port register through
+the zero fill of an early end. The hold term of the core flush request, a
+survivor of an earlier draw, is caught by ``+test=core_reset``. Its last phase holds pma_clk low for 40 ns
 around a two-edge core reset while a pair leaves, and the bench checks that
 ingress_ready stays low until the PMA side has had two edges to take the flush
 request (Foraker-FEC Specification, section 8.3).
@@ -234,6 +237,18 @@ why it misses.
        behind at a codeword's end in every run. Only a zero fill queues
        blocks faster, and its updates do not change the parity. Likely
        unreachable, not proved.
+   * - hold term of ``reset_ctrl.pma_pin_request`` stuck at 0 (control)
+     - ``+test=pma_short_reset``
+     - A legal PMA reset spans two pma_clk edges. With clean sampling, the
+       PMA side's request is set at the first of them and reaches the core
+       side by the first core edge after the pin rises, which is where the
+       raw pin sample drops, so the hold term never bridges a gap. It matters
+       only when the first samples go metastable and resolve late, which a
+       zero-delay simulation cannot show. A scratch comparison of the two
+       versions of the reset block at every core edge, not kept in the
+       repository, found no difference at core_flush over about 18,000
+       random legal pulses with overlapping core resets and clocks within
+       0.1%. Not proved.
    * - buffer ``b_id[0]`` stuck at 0 in the partner's written check (control)
      - ``+test=late_burst``
      - It lets the reader take an odd partner's information words once the
