@@ -185,7 +185,9 @@ def too_close(layer, rect, other):
         else:
             gap_side = max(y0 - rect[3], rect[1] - y1)
             ours, theirs = (rect[0], rect[2]), (x0, x1)
-        if 0 <= gap_side < side:
+        # Shapes on one track face each other end to end, which the
+        # keep-out covers too (gap_side is then negative).
+        if gap_side < side:
             for end in ours:
                 for other_end in theirs:
                     if abs(end - other_end) < reach:
