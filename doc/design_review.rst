@@ -161,7 +161,7 @@ are listed below.
 ====================
 
 The default draw of the sign-off mutant check, run on the current RTL with the
-current testbench (run R21), leaves the eight survivors below (26 of 30 and
+current testbench (runs R21 and R22), leaves the eight survivors below (26 of 30 and
 16 of 20 caught). The port register's take time loaded in every cycle, a
 survivor of the same draw before, is caught by the last phase of
 ``+test=malformed``, in which a start word waits in the port register through

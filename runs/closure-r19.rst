@@ -1,5 +1,5 @@
 ==============================================================================
-Runs R19 to R21: the repaired ingress laid out and signed off
+Runs R19 to R22: the repaired ingress laid out and signed off
 ==============================================================================
 
 Three RTL repairs (commits 2aad350, 4efc290 and 07408ec: block store depth
@@ -68,35 +68,55 @@ The trunk stage (``closure-r19/trunk-stage-r21.txt``) routed 180 of the
 nets, and left no routing violation in either round. The hold round found 7
 endpoints under 10 ps (worst +0.9 ps) and inserted 7 buffers.
 
-=================================  ===================  ==================
-Figure                             R18 (f908c96)        R21 (40c2020)
-=================================  ===================  ==================
-Setup, func, SS / TT / FF          +30.0 / +263.0 /     +25.7 / +269.0 /
-                                   +379.3 ps            +349.6 ps
-Hold, func, SS / TT / FF           +31.9 / +20.1 /      +24.4 / +16.6 /
-                                   +9.2 ps              +10.1 ps
-core_clk at SS, max / skew         327.9 / 60.8 ps      345.8 / 58.6 ps
-core_clk at TT, FF (max)           248.1, 205.3 ps      258.9, 210.2 ps
-pma_clk at SS, max / skew          182.1 / 18.9 ps      181.3 / 13.2 ps
-Clock pin slew at TT               49.4 ps              42.0 ps
-Worst signal slew at SS            0.2987 ns            0.2925 ns
-IR drop VDD / VSS                  1.10 / 1.01%         1.10 / 1.01%
-Power on the workload              91.6 mW              91.5 mW
-Placed cells, cell area            43,871, 5,973.3 um2  44,109, 5,967.6 um2
-Mutants, all / control             86.7 / 85.0%         86.7 / 80.0%
-Trunk segments off M5-M6           23 (1 net)           148 (9 nets)
-=================================  ===================  ==================
+=================================  =====================  =====================  =====================
+Figure                             R18 (f908c96)          R21 (40c2020)          R22 (21a9e72)
+=================================  =====================  =====================  =====================
+Setup, func, SS / TT / FF          +30.0 / +263.0 /       +25.7 / +269.0 /       +26.0 / +269.0 /
+                                   +379.3 ps              +349.6 ps              +349.6 ps
+Hold, func, SS / TT / FF           +31.9 / +20.1 /        +24.4 / +16.6 /        +24.8 / +16.6 /
+                                   +9.2 ps                +10.1 ps               +10.1 ps
+core_clk at SS, max / skew         327.9 / 60.8 ps        345.8 / 58.6 ps        345.7 / 58.6 ps
+core_clk at TT, FF (max)           248.1, 205.3 ps        258.9, 210.2 ps        258.9, 210.2 ps
+pma_clk at SS, max / skew          182.1 / 18.9 ps        181.3 / 13.2 ps        181.3 / 13.2 ps
+Clock pin slew at TT               49.4 ps                42.0 ps                42.2 ps
+Worst signal slew at SS            0.2987 ns              0.2925 ns              0.2925 ns
+IR drop VDD / VSS                  1.10 / 1.01%           1.10 / 1.01%           1.10 / 1.01%
+Power on the workload              91.6 mW                91.5 mW                91.5 mW
+Placed cells, cell area            43,871, 5,973.3 um2    44,109, 5,967.6 um2    44,109, 5,967.6 um2
+Mutants, all / control             86.7 / 85.0%           86.7 / 80.0%           86.7 / 80.0%
+Trunk segments off M5-M6           23 (1 net)             148 (9 nets)           109 (6 nets)
+=================================  =====================  =====================  =====================
 
 The rule report (``closure-r19/rule-report-r21.txt``) counts 148 trunk
 segments off M5-M6 on nine nets: the four that the script kept (no via
 stack at two pins, no M5-M6 path to two others) and the five freed for the
-router. The script's own checks miss the rules that freed them: the
-end-of-line keep-out of its M4 pads against the grid and of its M5 ends
-against another trunk net, and corner spacing between its own shapes.
+router.
+
+Run R22: the keep-out on one track
+==================================
+
+Three of R21's freed nets broke the end-of-line keep-out with a shape on
+the same track, end to end: clknet_leaf_45's M4 pad 44 nm from a VDD pad,
+clknet_5_20__leaf's from a VSS pad, and clknet_4_6_0's M5 end 42 nm from
+clknet_leaf_39's, against the rule's 48 nm. The script's check took only
+shapes whose side gap was zero or more, that is shapes on another track.
+Commit 21a9e72 takes shapes on the same track as well. ``make signoff
+THREADS=8`` of that commit on R19's build reran the trunk stage and what
+follows, 07:13 to 07:54 (``closure-r19/trunk-stage-r22.txt``,
+``closure-r19/signoff-summary-r22.txt``). The script routed the same 180
+nets, the raw check freed two, and the hold round again inserted 7
+buffers. SIGNOFF PASS, 29 checks, with the figures above; the rule report
+counts 109 segments on six nets (``closure-r19/rule-report-r22.txt``). The
+two nets still freed, clknet_leaf_110 and clknet_leaf_88, break corner
+spacing between two of their own M5 shapes on neighbouring tracks (35 and
+26 nm against 40 nm), which the script does not check within one net.
 
 Not run
 =======
 
-DRC seeds other than the sign-off's default were not run on R21. The trunk
-router was not changed to keep the freed nets, so the rule report's count
-stays open in ``signoff/pending``.
+DRC seeds other than the sign-off's default were not run on R21 or R22.
+The script does not check corner spacing within one net and finds no
+route for four nets, so the rule report's count stays open in
+``signoff/pending``. No clean run of commit 21a9e72 from an empty build
+folder was made; R22's stages up to ``eco_final`` are R19's, from inputs
+of the same content.

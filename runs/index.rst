@@ -39,6 +39,7 @@ R18    f908c96     clean make signoff             +30.0        0          +9.2  
 R19    0c0e7b5     clean make signoff             +26.2        0          +0.9      0          13         5,967 cells  ``closure-r19.rst``
 R20    75e2865     R19 build, trunk stage         -            -          -         -          -          -            ``closure-r19.rst``
 R21    40c2020     R19 build, trunk stage         +25.7        0          +10.1     0          0          5,968 cells  ``closure-r19.rst``
+R22    21a9e72     R19 build, trunk stage         +26.0        0          +10.1     0          0          5,968 cells  ``closure-r19.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
 Run R18, a clean ``make signoff`` of commit f908c96 with an empty build

@@ -11,22 +11,23 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 ![Routed layout](runs/routed.png)
 
 The sign-off command gives **SIGNOFF PASS** (29 checks) on `make signoff`
-of commit 40c2020 (run R21). R21 continued run R19, a clean `make signoff`
-of commit 0c0e7b5 in an empty build folder, from the trunk stage on; every
-stage before it is R19's, and the commits between change only the trunk
-stage and the sign-off configuration. The RTL holds the repairs of commits
+of commit 21a9e72 (run R22), as on 40c2020 (run R21). Both continued run
+R19, a clean `make signoff` of commit 0c0e7b5 in an empty build folder,
+from the trunk stage on; every stage before it is R19's, and the commits
+between change only the trunk stage, the testbench and its make targets,
+the sign-off configuration and documents. The RTL holds the repairs of commits
 2aad350, 4efc290 and 07408ec (see "RTL freeze"), each with a test in
-`make bench_cases`. core_clk meets its insertion delay (345.8 ps at SS) and
+`make bench_cases`. core_clk meets its insertion delay (345.7 ps at SS) and
 the block keeps 10.1 ps of hold at FF. The project's rule report still
-counts 148 clock-trunk segments off M5-M6 on nine of the 184 trunk nets, so
-`make signoff` fails and the block is not signed off. The database is R21's.
+counts 109 clock-trunk segments off M5-M6 on six of the 184 trunk nets, so
+`make signoff` fails and the block is not signed off. The database is R22's.
 Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The open
 items are listed below with their figures.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R19 to R21 are recorded in `runs/closure-r19.rst`, R17 to
+`runs/index.rst`. R19 to R22 are recorded in `runs/closure-r19.rst`, R17 to
 R18 in `runs/closure-r18.rst`, R16 in `runs/closure-r16.rst`, R12 to R15 in
 `runs/closure-r12.rst`, R10, R10b and R11 in `runs/closure-r10.rst`, R9 and
 R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6 and R6b
@@ -36,29 +37,29 @@ only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R21 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R21 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R21 |
-| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R21 |
-| SRAM macros | 12 | 12 | R21 |
-| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R21 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R21 |
-| Setup, func, SS / TT / FF | no negative slack | +25.7 / +269.0 / +349.6 ps; shift +5,569.1 ps at SS (R18: +30.0 at SS) | R21 |
-| Hold, func, SS / TT / FF | no negative slack | +24.4 / +16.6 / +10.1 ps, with 6 ps kept for a top level's flat timing (R18: +31.9 / +20.1 / +9.2; R19 +0.9 at FF before the trunk stage's hold round) | R21 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.8 ps, pass (mean 313.9 ps; TT 258.9 and FF 210.2 ps; R18 327.9 ps, R11 372.6 ps) / 181.3 ps at SS | R21 |
-| Skew, core_clk / pma_clk | at most 80 ps | 58.6 ps, pass (287.1 to 345.8 ps; TT 44.9 and FF 36.4 ps; R18 60.8 ps, R11 78.5 ps) / 13.2 ps at SS | R21 |
-| Clock-pin slew at TT | at most 60 ps | 42.0 ps worst, pass (R5: 69.2 ps on 2 pins) | R21 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R21 |
-| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R21 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R21 |
-| Global-route overflow, router DRC | none | 0 (R19's route), 0 | R21 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R21 |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R21 |
-| Rule report | clean | 148 clock-trunk segments off M5-M6 on 9 of the 184 trunk nets (**miss**; R18 23 on 1 net, R14 to R17 2,482, R11 2,384); padding and M7 tracks clean in the database and the LEF | R21 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R21 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R21 |
-| Mutants | as the sign-off bars | pass (86.7%, control 80.0%; R18 86.7%, 85.0% on the RTL before the repairs) | R21 |
-| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R21 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R21, R22 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R21, R22 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R21, R22 |
+| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R21, R22 |
+| SRAM macros | 12 | 12 | R21, R22 |
+| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R21, R22 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R21, R22 |
+| Setup, func, SS / TT / FF | no negative slack | +26.0 / +269.0 / +349.6 ps; shift +5,568.3 ps at SS (R18: +30.0 at SS) | R22 |
+| Hold, func, SS / TT / FF | no negative slack | +24.8 / +16.6 / +10.1 ps, with 6 ps kept for a top level's flat timing (R18: +31.9 / +20.1 / +9.2; R19 +0.9 at FF before the trunk stage's hold round) | R22 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.7 ps, pass (mean 313.9 ps; TT 258.9 and FF 210.2 ps; R18 327.9 ps, R11 372.6 ps) / 181.3 ps at SS | R22 |
+| Skew, core_clk / pma_clk | at most 80 ps | 58.6 ps, pass (287.1 to 345.7 ps; TT 44.8 and FF 36.4 ps; R18 60.8 ps, R11 78.5 ps) / 13.2 ps at SS | R22 |
+| Clock-pin slew at TT | at most 60 ps | 42.2 ps worst, pass (R5: 69.2 ps on 2 pins) | R22 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R21, R22 |
+| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R21, R22 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R21, R22 |
+| Global-route overflow, router DRC | none | 0 (R19's route), 0 | R21, R22 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R21, R22 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R21, R22 |
+| Rule report | clean | 109 clock-trunk segments off M5-M6 on 6 of the 184 trunk nets (**miss**; R21 148 on 9 nets, R18 23 on 1 net, R14 to R17 2,482); padding and M7 tracks clean in the database and the LEF | R22 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R21, R22 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R21, R22 |
+| Mutants | as the sign-off bars | pass (86.7%, control 80.0%; R18 86.7%, 85.0% on the RTL before the repairs) | R21, R22 |
+| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R21, R22 |
 
 ## RTL freeze
 
@@ -85,7 +86,7 @@ synthesis, floorplan, the power grid (IR drop passes), scan, placement,
 routing, extraction, GDS, DRC and LVS, setup and hold at every corner,
 clock-pin and signal slew, core_clk's skew and insertion delay, 6 ps of
 hold at FF kept for a top level's flat timing, the RTL against the final
-netlist (all in run R21), the hand-off views with their read-back, and the
+netlist (all in runs R21 and R22), the hand-off views with their read-back, and the
 project's scan shift, reset, Vt share and floorplan checks.
 
 core_clk's insertion delay missed from run R1 to run R11 (441 to 372.6 ps
@@ -103,17 +104,18 @@ Open, each in `signoff/pending` with its figure:
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- The rule report counts 148 clock-trunk segments off M5-M6 (run R21) on
-  nine of the 184 trunk nets; the trunk stage (`flow/trunk_route.py`,
-  `flow/trunks.tcl`) routes the other 175 by script as FIXED wires on
+- The rule report counts 109 clock-trunk segments off M5-M6 (run R22) on
+  six of the 184 trunk nets; the trunk stage (`flow/trunk_route.py`,
+  `flow/trunks.tcl`) routes the other 178 by script as FIXED wires on
   M5-M6 with a via stack inside the rule's 80 nm window at each pin. Four
   nets keep the detailed router's wiring because the script found no via
-  stack at two pins and no M5-M6 path to two others. Five more are left to
-  the router because their script wiring broke a routing rule against the
-  grid, another trunk net or itself (end-of-line keep-out of an M4 pad or
-  an M5 end, corner spacing on M5), which the script's own checks miss and
-  which the router cannot repair while the nets are held
-  (`runs/closure-r19.rst`). Run R18, on the RTL before the repairs, left
+  stack at two pins and no M5-M6 path to two others. Two more are left to
+  the router because their script wiring broke corner spacing on M5
+  between two of their own shapes, which the script does not check and the
+  router cannot repair while the nets are held (`runs/closure-r19.rst`;
+  run R21 left five, three of them for an end-of-line keep-out between
+  shapes on one track, which the script checks since commit 21a9e72).
+  Run R18, on the RTL before the repairs, left
   23 segments on one net; the detailed router alone left 2,482 (runs R14
   to R17), and six trials on its guides 1,095 to 2,364
   (`runs/closure-r12/trunk-trials.txt`).
