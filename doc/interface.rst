@@ -113,11 +113,14 @@ With ``LANES`` = 1 this holds while the configuration words of a slot number
 no more than S(L) - 1 less the lane cycles of the rule in section 2 of the
 Foraker-FEC Specification (31 at full length, 28 at L = 111).
 
-A profile read costs one PMA word (1.286 core cycles) on the line. The buffer
-absorbs 444 such delays, after which ingress_ready is held low until the
-egress has caught up. Reads can also hold ingress_ready low while a pair
-leaves (section 4.1), and a start word held behind them takes its t(n) from
-the cycle in which it is taken.
+A profile read costs one PMA word (1.286 core cycles) on the line. While the
+reads average no more than two a codeword, the buffer absorbs 444 such
+delays, after which ingress_ready is held low until the egress has caught up.
+Replies leave only between pairs, and at most four go ahead of a pair that is
+due (section 3.2). With more than two reads a codeword, the sixth outstanding
+read therefore holds ingress_ready low until the leaving pair has ended
+(section 4.1), and the framer falls below line rate. A start word held behind
+reads takes its t(n) from the cycle in which it is taken.
 
 
 3. Egress stream
@@ -181,18 +184,23 @@ can leave before codewords that were taken earlier but have not yet departed.
 On an idle egress the reply is at the port from the third pma_clk rising edge
 after the core_clk edge that comes 6 cycles after the one that took its read
 (6 core_clk cycles plus 2 to 3 pma_clk cycles, 8.57 to 9.86 ns at the rated
-clocks).
+clocks). With ``LANES`` = 1, a read right behind a codeword can be answered up
+to four core_clk cycles later than that (below).
 
 The decode handles at most one read every two cycles. For the order of
 replies and pairs, a read therefore counts from the cycle in which the port
 takes it, or from two cycles after the read before it counts if that is
-later. A read that counts from less than DEPART_DELAY cycles after the start
-word of A was taken is answered before the pair headed by A, and a later read
-after that pair. If the previous pair is still leaving at
-t(A) + DEPART_DELAY, the replies queued when its last word is read from the
-buffer go first instead (Foraker-FEC Specification, section 4.3). At most
-four replies go ahead of a pair that is due, and each delays it by one PMA
-word. The others follow the pair.
+later. With ``LANES`` = 1, a read taken in the cycles right after the last
+word of a codeword, and each read right behind it, can count up to four
+cycles later while the lane frees a block-store entry, and up to nine cycles
+later while a backlog in the buffer holds that entry's information words
+(two cycles fewer for an even L). A read that counts from less than
+DEPART_DELAY cycles after the start word of A was taken is answered before
+the pair headed by A, and a later read after that pair. If the previous
+pair is still leaving at t(A) + DEPART_DELAY, the replies queued when its
+last word is read from the buffer go first instead (Foraker-FEC
+Specification, section 4.3). At most four replies go ahead of a pair that is
+due, and each delays it by one PMA word. The others follow the pair.
 
 
 4. Requests that meet

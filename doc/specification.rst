@@ -232,12 +232,25 @@ a word before it is written, so 477 is the least safe value.
 Profile read replies wait in a 4-entry queue and leave between pairs, or at
 once when no pair is leaving. A reply never splits a pair.
 
-A read reaches the packet decode one cycle after the port takes it, and its
-reply spends one cycle in the ingress reply register before it enters the
-queue. A read that reaches the decode while that register is full waits one
-cycle in the hold register, so the decode handles at most one read every two
-cycles. A reply therefore enters the queue three cycles after its read is
-taken, or two cycles after the reply before it if that is later.
+A read reaches the packet decode one cycle after the port takes it, or once
+the next block-store entry is free, and its reply spends one cycle in the
+ingress reply register before it enters the queue. A read that reaches the
+decode while that register is full waits one cycle in the hold register, so
+the decode handles at most one read every two cycles. A reply therefore
+enters the queue three cycles after its read is taken, later by any wait for
+a block-store entry, or two cycles after the reply before it if that is
+later.
+
+The decode takes a word only while the entry after the current one is free,
+a read included. With ``LANES`` = 1 a read right behind a codeword's last
+block therefore waits for the oldest held block. The lane issues at most six
+updates for that block after the last word, which arrives with two or four
+words of its block, and the free and ready logic adds its registered cycles,
+so the read waits at most four cycles more for an odd L and two for an even
+L. When the egress is behind, the buffer accepts the block's two information
+words only as the pair that is leaving is read, and the wait grows to at most
+nine cycles (seven for an even L). Reads right behind such a read wait as
+long, and no longer.
 
 With an idle egress, the pair headed by A falls due two cycles after
 t_A + D, and after a backlog in the cycle after the buffer reads the last
@@ -245,9 +258,10 @@ word of the previous pair. A due pair departs in the first cycle in which no
 reply waits in the queue, or once four replies have gone ahead of it. Each
 reply that goes first delays the pair by one PMA word. A reply that waits for
 room in the egress FIFO holds the pair as well, so replies that enter the
-queue meanwhile also go first. With an idle egress, a lone read taken before
-t_A + D is thus answered before the pair and one taken at t_A + D or later
-after it. After a backlog, a lone read taken at least two cycles before the
+queue meanwhile also go first. With an idle egress, a lone read that counts
+from a cycle before t_A + D (Interface Specification, section 3.2) is thus
+answered before the pair and one that counts from t_A + D or later after it.
+After a backlog, a lone read that counts from at least two cycles before the
 last buffer read of the previous pair is answered first.
 
 The port takes a word only while every read that it holds in the port
