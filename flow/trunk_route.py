@@ -13,20 +13,27 @@
 #
 #   1. every wire except the trunk nets' own is an obstacle, with the power
 #      grid, the macros and the cells' M2 and via shapes;
-#   2. each pin of a trunk net gets a via stack V1-V4 from its M1 shape to an
-#      M5 landing, with the M2, M3 and M4 pads on their tracks, at minimum
-#      area and within the rule's window round the pin;
+#   2. each pin of a trunk net gets a via stack to an M5 landing, from its M1
+#      shape (V1-V4) or from its own M2 shape (V2-V4, the M2 clock pin of the
+#      larger clock gates), with the pads on their tracks, at minimum area
+#      and within the rule's window round the pin;
 #   3. the landings of each net are joined by a maze search on the M5 and M6
 #      track crossings, M5 running vertically and M6 horizontally, clear of the
 #      obstacles by the technology LEF's spacing (side, end of line, corner and
-#      wide-metal spacing, taken conservatively as rectangles);
-#   4. the net's old wire is replaced by the new one, encoded as a tree and
+#      wide-metal spacing, taken conservatively as rectangles). A landing that
+#      the free grid does not reach is joined across signal wires, which are
+#      rerouted afterwards;
+#   4. the net's shapes are checked against each other piece of its own
+#      metal by the same spacing, and the net is routed again without the
+#      grid places at fault;
+#   5. the net's old wire is replaced by the new one, encoded as a tree and
 #      marked FIXED, which the detailed router keeps.
 #
-# A net that does not route in full keeps its old wire, and its old wire then
-# becomes an obstacle, so the routed nets are searched again without it. The
-# report lists each net's result. The detailed router repairs the other nets'
-# spacing to the new wires afterwards (flow/trunks.tcl).
+# A net that fails behind others is routed again ahead of them. One that
+# still fails keeps its old wire, which then becomes an obstacle, and the
+# routed nets are searched again without it. The report lists each net's
+# result. The detailed router repairs the other nets' spacing to the new
+# wires afterwards (flow/trunks.tcl).
 
 import heapq
 import sys
@@ -195,11 +202,21 @@ def too_close(layer, rect, other):
     return False
 
 
-def blockers(layer, rect):
+def touching(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def blockers(layer, rect, own=None, skip_own=False):
     """Signal nets whose shapes rect comes too close to, or None if a shape
-    that cannot move (power grid, cell, macro, clock trunk) is too close."""
+    that cannot move (power grid, cell, macro, clock trunk) is too close.
+
+    A shape of the trunk net own (its pins' shapes among them) that rect
+    overlaps or abuts is the net's own metal, joined to rect; one that rect
+    does not touch counts like any other, unless skip_own holds."""
     found = set()
     for x0, y0, x1, y1, other in shapes.near(layer, rect, 80):
+        if own is not None and other == own and (skip_own or touching(rect, (x0, y0, x1, y1))):
+            continue
         if too_close(layer, rect, (x0, y0, x1, y1)):
             if other < SIGNAL_BASE:
                 return None
@@ -295,22 +312,26 @@ master_shapes = {}
 
 
 def shapes_of_master(master):
+    """The master's shapes on M2 and above: obstructions as a list, and pin
+    shapes as {pin name: list}."""
     name = master.getName()
     if name in master_shapes:
         return master_shapes[name]
-    out = []
+    obstructions = []
     for obs in master.getObstructions():
         layer = obs.getTechLayer()
         if layer is not None and layer.getName() in shapes.bins and layer.getName() != "M1":
-            out.append((layer.getName(), (obs.xMin(), obs.yMin(), obs.xMax(), obs.yMax())))
+            obstructions.append((layer.getName(), (obs.xMin(), obs.yMin(), obs.xMax(), obs.yMax())))
+    pins = {}
     for mterm in master.getMTerms():
         for mpin in mterm.getMPins():
             for box in mpin.getGeometry():
                 layer = box.getTechLayer()
                 if layer is not None and layer.getName() in shapes.bins and layer.getName() != "M1":
-                    out.append((layer.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    master_shapes[name] = out
-    return out
+                    pins.setdefault(mterm.getName(), []).append(
+                        (layer.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    master_shapes[name] = (obstructions, pins)
+    return master_shapes[name]
 
 
 ORIENT = {
@@ -328,13 +349,20 @@ def placed(transform, rect):
     return (min(ax, bx) + dx, min(ay, by) + dy, max(ax, bx) + dx, max(ay, by) + dy)
 
 
+# A pin's shapes on M2 and above belong to its net where that is a trunk net
+# (some clock gates' CLK pins run on M2), and are foreign to every other.
 for inst in block.getInsts():
-    local = shapes_of_master(inst.getMaster())
-    if not local:
+    obstructions, pin_geometry = shapes_of_master(inst.getMaster())
+    if not obstructions and not pin_geometry:
         continue
     transform = inst.getTransform()
-    for layer, rect in local:
+    for layer, rect in obstructions:
         add_obstacle(layer, placed(transform, rect), FOREIGN)
+    for pin, local in pin_geometry.items():
+        net = inst.findITerm(pin).getNet()
+        owner = trunk_id.get(net.getName(), FOREIGN) if net is not None else FOREIGN
+        for layer, rect in local:
+            add_obstacle(layer, placed(transform, rect), owner)
 
 # Every cell pin's M1 shapes. A trunk pin's M2 pad must not lie over another
 # pin: the detailed router takes its access points there, and a pin left
@@ -388,7 +416,8 @@ log(f"obstacles read in {time.time() - started:.0f} s: " +
 
 
 def pins_of(net):
-    """(name, M1 rects, bbox) of each instance pin; None for a net with ports."""
+    """(name, M1 rects, bbox, driver, M2 rects) of each pin, drivers first;
+    None for a net with a port that is not one M5 shape."""
     pins = []
     for bterm in net.getBTerms():
         # A port on M5 is its own landing: the grid is reached along its track.
@@ -397,16 +426,19 @@ def pins_of(net):
             return None
         box = boxes[0]
         bbox = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        pins.append((bterm.getName(), None, bbox, bterm.getIoType() == "INPUT"))
+        pins.append((bterm.getName(), None, bbox, bterm.getIoType() == "INPUT", []))
     for iterm in net.getITerms():
         rects = []
+        m2_rects = []
         for layer, rect in iterm.getGeometries():
             if layer is not None and layer.getName() == "M1":
                 rects.append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            elif layer is not None and layer.getName() == "M2":
+                m2_rects.append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
         bbox = iterm.getBBox()
         name = iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
         driver = iterm.getIoType() == "OUTPUT"
-        pins.append((name, rects, (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()), driver))
+        pins.append((name, rects, (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()), driver, m2_rects))
     pins.sort(key=lambda pin: not pin[3])
     return pins
 
@@ -431,25 +463,68 @@ def stretch(rect, vertical, length):
     return (x0, y0, x1, y1)
 
 
+def stack_pads(parts, metals, window):
+    """The cuts of parts, and a pad on each of metals over its vias'
+    enclosures at the layer's minimum length; (None, None) where a pad
+    leaves the window."""
+    pads = {}
+    for layer, rect in parts:
+        if layer in pads:
+            a = pads[layer]
+            pads[layer] = (min(a[0], rect[0]), min(a[1], rect[1]), max(a[2], rect[2]), max(a[3], rect[3]))
+        else:
+            pads[layer] = rect
+    out = [(layer, rect) for layer, rect in parts if layer in CUTS]
+    stretched = {}
+    for layer in metals:
+        rect = stretch(pads[layer], RULES[layer]["vertical"], MIN_LENGTH[layer])
+        if not within(rect, window):
+            return None, None
+        out.append((layer, rect))
+        stretched[layer] = rect
+    return out, stretched
+
+
 def nearby(values, centre, reach):
     lo = np.searchsorted(values, centre - reach)
     hi = np.searchsorted(values, centre + reach, side="right")
     return sorted(values[lo:hi].tolist(), key=lambda v: abs(v - centre))
 
 
-def stack_candidates(rects, bbox, own):
-    """Via stacks from an M1 pin to an M5 landing, best first.
+def stack_candidates(rects, bbox, own, m2_rects):
+    """Via stacks from an M1 pin, or from a pin's M2 shape, to an M5
+    landing, best first.
 
-    Each is (cost, shapes, (x5, y4)), shapes as (layer, rect) with the
-    wire pads at their minimum length."""
+    Each is (cost, shapes, (x5, y4), points), shapes as (layer, rect) with
+    the wire pads at their minimum length, and points (xp, y2, x3, y4, m2):
+    the V1 at (xp, y2), or none where m2 holds, the V2 at (x3, y2) and the
+    V3 at (x3, y4)."""
     window = (bbox[0] - PIN_REACH, bbox[1] - PIN_REACH, bbox[2] + PIN_REACH, bbox[3] + PIN_REACH)
     found = []
+    # From the pin's own M2 shape: a V2 inside it, where its M2 enclosure
+    # stays within the shape.
+    enclosure = VIAS["V2"][1]["M2"]
+    for (px0, py0, px1, py1) in m2_rects:
+        if py1 - py0 < enclosure[3] - enclosure[1]:
+            continue
+        y2 = (py0 + py1) // 2
+        inside = (TRACKS["M3"] >= px0 - enclosure[0]) & (TRACKS["M3"] <= px1 - enclosure[2])
+        for x3 in TRACKS["M3"][inside].tolist():
+            for y4 in nearby(TRACKS["M4"], y2, 100):
+                for x5 in nearby(TRACKS["M5"], x3, 100):
+                    parts = via_rects("V2", x3, y2) + via_rects("V3", x3, y4) + via_rects("V4", x5, y4)
+                    out, pads = stack_pads(parts, ("M3", "M4"), window)
+                    if out is None:
+                        continue
+                    out += [(layer, rect) for layer, rect in parts if layer == "M2"]
+                    cost = abs(y2 - y4) + abs(x3 - x5)
+                    found.append((cost, out, (x5, y4), (None, y2, x3, y4, True)))
     for (px0, py0, px1, py1) in rects:
         if px1 - px0 < 18:
             continue
         xp = (px0 + px1) // 2
         for y2 in TRACKS["M2"][(TRACKS["M2"] >= py0 + 11) & (TRACKS["M2"] <= py1 - 11)].tolist():
-            for x3 in nearby(TRACKS["M3"], xp, 18):
+            for x3 in nearby(TRACKS["M3"], xp, PIN_REACH):
                 for y4 in nearby(TRACKS["M4"], y2, 100):
                     for x5 in nearby(TRACKS["M5"], x3, 100):
                         parts = []
@@ -457,25 +532,11 @@ def stack_candidates(rects, bbox, own):
                         parts += via_rects("V2", x3, y2)
                         parts += via_rects("V3", x3, y4)
                         parts += via_rects("V4", x5, y4)
-                        pads = {}
-                        for layer, rect in parts:
-                            if layer in pads:
-                                a = pads[layer]
-                                pads[layer] = (min(a[0], rect[0]), min(a[1], rect[1]), max(a[2], rect[2]), max(a[3], rect[3]))
-                            else:
-                                pads[layer] = rect
-                        out = [(layer, rect) for layer, rect in parts if layer in CUTS]
-                        ok = True
-                        for layer in ("M2", "M3", "M4"):
-                            rect = stretch(pads[layer], RULES[layer]["vertical"], MIN_LENGTH[layer])
-                            if not within(rect, window) or (layer == "M2" and over_other_pin(rect, own)):
-                                ok = False
-                                break
-                            out.append((layer, rect))
-                        if not ok:
+                        out, pads = stack_pads(parts, ("M2", "M3", "M4"), window)
+                        if out is None or over_other_pin(pads["M2"], own):
                             continue
                         cost = abs(xp - x3) + abs(y2 - y4) + abs(x3 - x5)
-                        found.append((cost, out, (x5, y4), (xp, y2, x3, y4)))
+                        found.append((cost, out, (x5, y4), (xp, y2, x3, y4, False)))
     found.sort(key=lambda item: item[0])
     return found
 
@@ -632,27 +693,45 @@ def usable(array, owner, box=None):
     return ((view == FREE) | (view == owner)) & (count == 0)
 
 
-def search(owner, sources, targets, box, no_via):
+def search(owner, sources, targets, box, no_via, no_edge, rip_cost=0):
     """Cheapest path on the grid inside box from any source to any target.
 
     sources: {state: cost}, targets: set of states; a state is
     (layer, i, j) with layer 5 or 6. Two V5 cuts one crossing apart along a
     track would be closer than the cut spacing (34 nm), so a via needs two
-    wire steps since the last one, and none goes where no_via holds (beside
-    the net's own vias). Returns the list of states, target first, or None."""
+    wire steps since the last one, and none goes where no_via holds (round
+    the net's own vias), nor a wire step on an edge in no_edge. With
+    rip_cost, a step or via on a place that only signal wires hold is
+    allowed at that extra cost (the caller then reroutes those nets).
+    Returns the list of states, target first, or None."""
     i_lo, j_lo, i_hi, j_hi = box
     w = i_hi - i_lo + 1
     h = j_hi - j_lo + 1
-    n5 = usable(m5_node, owner, box)
-    e5 = usable(m5_edge, owner, box)
-    n6 = usable(m6_node, owner, box)
-    e6 = usable(m6_edge, owner, box)
-    cut = usable(v5_cut, owner, box)
-    via_mask = n5 & n6 & cut
+
+    def levels(array):
+        """0 blocked, 1 free, 2 free but for signal wires (with rip_cost)."""
+        strict = usable(array, owner, box)
+        if not rip_cost:
+            return strict.astype(np.int8)
+        view = array[i_lo:i_hi + 1, j_lo:j_hi + 1]
+        soft = (view == FREE) | (view == owner)
+        return np.where(strict, 1, np.where(soft, 2, 0)).astype(np.int8)
+
+    n5 = levels(m5_node)
+    e5 = levels(m5_edge)
+    n6 = levels(m6_node)
+    e6 = levels(m6_edge)
+    cut = levels(v5_cut)
+    via_level = np.where((n5 > 0) & (n6 > 0) & (cut > 0), np.maximum(np.maximum(n5, n6), cut), 0)
     for i, j in no_via:
         if i_lo <= i <= i_hi and j_lo <= j <= j_hi:
-            via_mask[i - i_lo, j - j_lo] = False
-    via_ok = via_mask.ravel().tolist()
+            via_level[i - i_lo, j - j_lo] = 0
+    for a, b in no_edge:
+        layer, i, j = a
+        if i_lo <= i <= i_hi and j_lo <= j <= j_hi and a[0] == b[0]:
+            (e5 if layer == 5 else e6)[i - i_lo, j - j_lo] = 0
+    extra = (0, 0, rip_cost)
+    via_ok = via_level.ravel().tolist()
     e5 = e5.ravel().tolist()
     e6 = e6.ravel().tolist()
     tx = [t[1] for t in targets]
@@ -702,16 +781,16 @@ def search(owner, sources, targets, box, no_via):
         # a step never turns back, so two steps are two crossings apart
         if layer == 0:
             if heading != 2 and lj + 1 < h and e5[cell]:
-                moves.append((((place + 2) * 3 + after) * 3 + 1, STEP5, cell + 1))
+                moves.append((((place + 2) * 3 + after) * 3 + 1, STEP5 + extra[e5[cell]], cell + 1))
             if heading != 1 and lj > 0 and e5[cell - 1]:
-                moves.append((((place - 2) * 3 + after) * 3 + 2, STEP5, cell - 1))
+                moves.append((((place - 2) * 3 + after) * 3 + 2, STEP5 + extra[e5[cell - 1]], cell - 1))
         else:
             if heading != 2 and li + 1 < w and e6[cell]:
-                moves.append((((place + 2 * h) * 3 + after) * 3 + 1, STEP6, cell + h))
+                moves.append((((place + 2 * h) * 3 + after) * 3 + 1, STEP6 + extra[e6[cell]], cell + h))
             if heading != 1 and li > 0 and e6[cell - h]:
-                moves.append((((place - 2 * h) * 3 + after) * 3 + 2, STEP6, cell - h))
+                moves.append((((place - 2 * h) * 3 + after) * 3 + 2, STEP6 + extra[e6[cell - h]], cell - h))
         if since == 2 and via_ok[cell]:
-            moves.append(((((place + 1) if layer == 0 else (place - 1)) * 3) * 3, VIA_COST, cell))
+            moves.append(((((place + 1) if layer == 0 else (place - 1)) * 3) * 3, VIA_COST + extra[via_ok[cell]], cell))
         for nxt, step, ncell in moves:
             c = cost + step
             if c < best.get(nxt, 1 << 60):
@@ -748,12 +827,16 @@ def entries_for(x5, y4):
     return out
 
 
-MAX_RIP = 3
+MAX_RIP = 3          # signal nets that one pin's via stack may displace
+MAX_MAZE_RIP = 8     # signal nets that one pin's path on the grid may displace
+RIP_COST = 2000      # cost of a grid step or via on a place of signal wires
+OWN_TRIES = 8        # routes of one net while its own shapes break a rule
 ripped = set()
 
 
-def route_all(names):
-    """Routes the named trunk nets; returns ({name: (state, text)}, {name: route})."""
+def route_all(names, first):
+    """Routes the named trunk nets, those in first ahead of the others;
+    returns ({name: (state, text)}, {name: route})."""
     results = {}
     ripped.clear()
     # 1. a via stack for every pin of every net, the driver's first; where
@@ -761,7 +844,7 @@ def route_all(names):
     # fewest (clock leaf nets counted three times) takes the place, and those
     # nets are rerouted afterwards.
     stacks = {}
-    for name in names:
+    for name in [n for n in first if n in names] + [n for n in names if n not in first]:
         owner = trunk_id[name]
         pins = pins_of(block.findNet(name))
         if pins is None:
@@ -769,17 +852,17 @@ def route_all(names):
             continue
         chosen = []
         reason = None
-        for pin_name, rects, bbox, _ in pins:
+        for pin_name, rects, bbox, _, m2_rects in pins:
             pick = None
             if rects is None:
                 candidates = [(0, [], ((bbox[0] + bbox[2]) // 2, (bbox[1] + bbox[3]) // 2), None)]
             else:
-                candidates = stack_candidates(rects, bbox, pin_name)
+                candidates = stack_candidates(rects, bbox, pin_name, m2_rects)
             best = None
             for cost, parts, landing, points in candidates:
                 nets = set()
                 for layer, rect in parts:
-                    found = blockers(layer, rect)
+                    found = blockers(layer, rect, owner)
                     if found is None:
                         nets = None
                         break
@@ -789,7 +872,7 @@ def route_all(names):
                 # entries clear of everything but the nets this stack displaces
                 options = []
                 for state, (dist, rect, j) in entries_for(*landing).items():
-                    found = blockers("M5", rect)
+                    found = blockers("M5", rect, owner)
                     if found is not None:
                         options.append((len(found - nets), dist, state, (dist, rect, j), found - nets))
                 if not options:
@@ -826,66 +909,159 @@ def route_all(names):
             results[name] = ("kept", reason)
             continue
         stacks[name] = chosen
-    # 2. the maze, nets with the fewest pins first
+    # 2. the maze, the nets in first ahead, then those with the fewest pins.
+    # A net whose grid wiring breaks a rule against its own shapes is routed
+    # again without the grid places at fault.
     routes = {}
-    for name in sorted(stacks, key=lambda n: (len(stacks[n]), n)):
+    order = [n for n in first if n in stacks]
+    order += sorted((n for n in stacks if n not in first), key=lambda n: (len(stacks[n]), n))
+    for name in order:
         owner = trunk_id[name]
         chosen = stacks[name]
-        tree = set()
-        edges = set()
-        no_via = set()
-        entries = []     # (pin, x5, y4, j): M5 from each landing to the grid
-        driver = chosen[0][1]
-        state, (dist, rect, j) = min(driver[2].items(), key=lambda item: item[1][0])
-        tree.add(state)
-        entries.append((chosen[0][0], driver[1][0], driver[1][1], j))
-        failed = None
-        others = sorted(chosen[1:], key=lambda c: abs(c[1][1][0] - driver[1][0]) + abs(c[1][1][1] - driver[1][1]))
-        for pin_name, pick in others:
-            sources = {s: d for s, (d, r, j) in pick[2].items()}
-            joined = set(sources) & tree
-            if joined:
-                s = min(joined)
-                entries.append((pin_name, pick[1][0], pick[1][1], s[2]))
-                continue
-            path = None
-            for margin in (40, 160, 600):
-                ti = [s[1] for s in tree] + [s[1] for s in sources]
-                tj = [s[2] for s in tree] + [s[2] for s in sources]
-                box = (max(0, min(ti) - margin), max(0, min(tj) - margin),
-                       min(NX - 1, max(ti) + margin), min(NY - 1, max(tj) + margin))
-                path = search(owner, sources, tree, box, no_via)
-                if path is not None:
-                    break
-            if path is None:
-                failed = f"no M5-M6 path to {pin_name}"
+        forbid = {"via": set(), "edge": set(), "entry": set()}
+        for attempt in range(OWN_TRIES):
+            outcome = maze(owner, chosen, forbid)
+            if isinstance(outcome, str):
                 break
-            start = path[-1]
-            entries.append((pin_name, pick[1][0], pick[1][1], start[2]))
-            for a, b in zip(path, path[1:]):
-                edges.add((min(a, b), max(a, b)))
-                if a[0] != b[0]:
-                    i, j = a[1], a[2]
-                    no_via.update({(i - 1, j), (i + 1, j), (i, j - 1), (i, j + 1)})
-            tree.update(path)
-        if failed:
-            results[name] = ("kept", failed)
-            continue
-        # Crossings of the net next to each other on one track are joined,
-        # since the gap between their pads would be below the spacing.
-        for layer, i, j in list(tree):
-            nxt = (layer, i, j + 1) if layer == 5 else (layer, i + 1, j)
-            if nxt in tree:
-                edges.add(((layer, i, j), nxt))
-        vias = {(a[1], a[2]) for a, b in edges if a[0] != b[0]}
-        if any((i + 1, j) in vias or (i, j + 1) in vias for i, j in vias):
-            results[name] = ("kept", "two of its V5 cuts one crossing apart")
+            entries, tree, edges = outcome
+            faults = own_faults(chosen, entries, edges)
+            if not faults:
+                break
+            for kind, item in faults:
+                forbid[kind].add(item)
+            outcome = f"its grid wiring breaks spacing to its own shapes ({len(faults)} places) after {OWN_TRIES} routes"
+        if isinstance(outcome, str):
+            results[name] = ("kept", outcome)
             continue
         routes[name] = (chosen, entries, tree, edges)
         for layer, rect in grid_shapes(edges) + [("M5", entry_rect(x5, y4, j)) for _, x5, y4, j in entries]:
             rasterize(layer, rect, owner)
         results[name] = ("routed", f"{len(chosen)} pins, {len(edges)} grid steps")
     return results, routes
+
+
+def maze(owner, chosen, forbid):
+    """Joins the landings of one net's via stacks on the grid, from the
+    driver's outwards. A pin that the free grid does not reach is joined
+    across signal wires, which are then rerouted, up to MAX_MAZE_RIP nets a
+    pin. Returns (entries, tree, edges), or the reason it failed."""
+    tree = set()
+    edges = set()
+    no_via = set(forbid["via"])
+    entries = []     # (pin, x5, y4, j): M5 from each landing to the grid
+    driver = chosen[0][1]
+    options = {s: v for s, v in driver[2].items() if s not in forbid["entry"]}
+    if not options:
+        return f"no entry to the grid at {chosen[0][0]}"
+    state, (dist, rect, j) = min(options.items(), key=lambda item: item[1][0])
+    tree.add(state)
+    entries.append((chosen[0][0], driver[1][0], driver[1][1], j))
+    others = sorted(chosen[1:], key=lambda c: abs(c[1][1][0] - driver[1][0]) + abs(c[1][1][1] - driver[1][1]))
+    for pin_name, pick in others:
+        sources = {s: d for s, (d, r, j) in pick[2].items() if s not in forbid["entry"]}
+        if not sources:
+            return f"no entry to the grid at {pin_name}"
+        joined = set(sources) & tree
+        if joined:
+            s = min(joined)
+            entries.append((pin_name, pick[1][0], pick[1][1], s[2]))
+            continue
+        path = None
+        for rip_cost, margins in ((0, (40, 160, 600)), (RIP_COST, (40, 160))):
+            for margin in margins:
+                ti = [s[1] for s in tree] + [s[1] for s in sources]
+                tj = [s[2] for s in tree] + [s[2] for s in sources]
+                box = (max(0, min(ti) - margin), max(0, min(tj) - margin),
+                       min(NX - 1, max(ti) + margin), min(NY - 1, max(tj) + margin))
+                path = search(owner, sources, tree, box, no_via, forbid["edge"], rip_cost)
+                if path is not None and rip_cost:
+                    nets = set()
+                    for layer, rect in grid_shapes(zip(path, path[1:])):
+                        found = blockers(layer, rect, owner, skip_own=True)
+                        if found is None:
+                            nets = None
+                            break
+                        nets |= found
+                    if nets is None or len(nets) > MAX_MAZE_RIP:
+                        path = None
+                        continue
+                    for net_owner in nets:
+                        rip(net_owner)
+                        ripped.add(net_owner)
+                if path is not None:
+                    break
+            if path is not None:
+                break
+        if path is None:
+            return f"no M5-M6 path to {pin_name}"
+        start = path[-1]
+        entries.append((pin_name, pick[1][0], pick[1][1], start[2]))
+        for a, b in zip(path, path[1:]):
+            edges.add((min(a, b), max(a, b)))
+            if a[0] != b[0]:
+                # a via's pads come too near a via of the net on a track
+                # beside it, in line or diagonally
+                i, j = a[1], a[2]
+                no_via.update((i + di, j + dj) for di in (-1, 0, 1) for dj in (-1, 0, 1) if di or dj)
+        tree.update(path)
+    # Crossings of the net next to each other on one track are joined,
+    # since the gap between their pads would be below the spacing.
+    for layer, i, j in list(tree):
+        nxt = (layer, i, j + 1) if layer == 5 else (layer, i + 1, j)
+        if nxt in tree:
+            edges.add(((layer, i, j), nxt))
+    return entries, tree, edges
+
+
+def own_faults(chosen, entries, edges):
+    """Grid places of a net whose shapes come too near a shape of the same
+    net on another piece of its metal (corner, end-of-line, side and cut
+    spacing, as against other nets), as ("via", (i, j)), ("edge", edge) or
+    ("entry", state). Shapes that touch, directly or through others, are one
+    piece and are not checked against each other."""
+    items = {"M5": [], "V5": [], "M6": []}
+    for pin_name, (parts, landing, good, points) in chosen:
+        for layer, rect in parts:
+            if layer in items:
+                items[layer].append((rect, None))
+    for pin_name, x5, y4, j in entries:
+        i = int(np.searchsorted(X5, x5))
+        items["M5"].append((entry_rect(x5, y4, j), ("entry", (5, i, j))))
+    for edge in edges:
+        tag = ("via", (edge[0][1], edge[0][2])) if edge[0][0] != edge[1][0] else ("edge", edge)
+        for layer, rect in grid_shapes([edge]):
+            items[layer].append((rect, tag))
+    faults = set()
+    for layer, found in items.items():
+        found.sort(key=lambda item: item[0][0])
+        piece = list(range(len(found)))
+
+        def root(k):
+            while piece[k] != k:
+                piece[k] = piece[piece[k]]
+                k = piece[k]
+            return k
+
+        near = []
+        for k, (rect, tag) in enumerate(found):
+            for m in range(k + 1, len(found)):
+                other = found[m][0]
+                if other[0] > rect[2] + 80:
+                    break
+                if other[1] > rect[3] + 80 or rect[1] > other[3] + 80:
+                    continue
+                if touching(rect, other):
+                    piece[root(k)] = root(m)
+                elif tag is not None or found[m][1] is not None:
+                    near.append((k, m))
+        for k, m in near:
+            if root(k) == root(m):
+                continue
+            rect, tag = found[k]
+            other, other_tag = found[m]
+            if too_close(layer, rect, other) or too_close(layer, other, rect):
+                faults.update(t for t in (tag, other_tag) if t is not None)
+    return faults
 
 
 def entry_rect(x5, y4, j):
@@ -932,6 +1108,7 @@ def reset(kept):
 
 
 kept = set()
+first = []
 reasons = {}
 attempt = 0
 while True:
@@ -939,14 +1116,24 @@ while True:
     started = time.time()
     reset(kept)
     names = [name for name in trunk_names if name not in kept]
-    results, routes = route_all(names)
-    failed = {name for name, (state, _) in results.items() if state == "kept"}
+    results, routes = route_all(names, first)
+    failed = sorted(name for name, (state, _) in results.items() if state == "kept")
+    # A net that failed behind others is tried again ahead of them; one that
+    # fails ahead keeps its old wire.
+    late = [name for name in failed if name not in first]
+    log(f"pass {attempt}: {len(routes)} of {len(names)} nets routed, {len(failed)} failed, "
+        f"{len(late)} of them to go first, {time.time() - started:.0f} s")
     for name in failed:
-        reasons.setdefault(name, results[name][1])
-    log(f"pass {attempt}: {len(routes)} of {len(names)} nets routed, {len(failed)} kept, {time.time() - started:.0f} s")
+        log(f"  {name}: {results[name][1]}")
     if not failed:
         break
-    kept |= failed
+    if late:
+        first += late
+        continue
+    for name in failed:
+        reasons.setdefault(name, results[name][1])
+    kept |= set(failed)
+    first = [name for name in first if name not in kept]
 final_results = results
 
 
@@ -983,14 +1170,15 @@ def net_graph(chosen, entries, edges):
     for pin_name, (parts, landing, good, points) in chosen:
         if points is None:
             continue
-        xp, y2, x3, y4 = points
+        xp, y2, x3, y4, from_m2 = points
         x5 = landing[0]
         pads = {layer: rect for layer, rect in parts if layer in METAL}
-        link((xp, y2, "M1"), (xp, y2, "M2"), "V1")
         link((x3, y2, "M2"), (x3, y2, "M3"), "V2")
         link((x3, y4, "M3"), (x3, y4, "M4"), "V3")
         link((x5, y4, "M4"), (x5, y4, "M5"), "V4")
-        line("M2", [(xp, y2), (x3, y2)], pads["M2"])
+        if not from_m2:
+            link((xp, y2, "M1"), (xp, y2, "M2"), "V1")
+            line("M2", [(xp, y2), (x3, y2)], pads["M2"])
         line("M3", [(x3, y2), (x3, y4)], pads["M3"])
         line("M4", [(x3, y4), (x5, y4)], pads["M4"])
     for pin_name, x5, y4, j in entries:
@@ -1069,6 +1257,8 @@ with open(REPORT, "w") as report:
             parts, landing, good, points = chosen[0][1]
             if points is None:
                 root = (landing[0], landing[1], "M5")
+            elif points[4]:
+                root = (points[2], points[1], "M2")
             else:
                 root = (points[0], points[1], "M1")
             missing = encode(block.findNet(name), links, root)
