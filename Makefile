@@ -155,7 +155,8 @@ $(PNR)/6_trunks.odb: $(STAMPS)/trunks.sha
 	TRUNK_DB=$(PNR)/6_eco_final.odb TRUNK_NETS=$(PNR)/reports/6_trunk_nets.txt \
 	  $(OPENROAD) flow/trunk_nets.tcl 2>&1 | tee $(PNR)/logs/6_trunk_nets.log
 	openroad -python -exit flow/trunk_route.py $(PNR)/6_eco_final.odb $(PNR)/reports/6_trunk_nets.txt \
-	  $(PNR)/6_trunks_raw.odb $(PNR)/reports/6_trunk_route.txt $(PNR)/reports/6_trunk_rip.txt 2>&1 | tee $(PNR)/logs/6_trunk_route.log
+	  $(PNR)/6_trunks_raw.odb $(PNR)/reports/6_trunk_route.txt $(PNR)/reports/6_trunk_rip.txt $(BACKEND_THREADS) \
+	  2>&1 | tee $(PNR)/logs/6_trunk_route.log
 	$(OPENROAD_BE) flow/trunks.tcl 2>&1 | tee $(PNR)/logs/6_trunks.log
 
 $(PNR)/final.odb: $(STAMPS)/finish.sha

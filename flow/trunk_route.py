@@ -2,7 +2,7 @@
 # trunk_route.py  Clock trunks routed by script on M5 and M6, as fixed wires
 # ==============================================================================
 #
-# Run as: openroad -python -exit flow/trunk_route.py IN.odb NETS OUT.odb REPORT RIP
+# Run as: openroad -python -exit flow/trunk_route.py IN.odb NETS OUT.odb REPORT RIP THREADS
 #
 # The chip rules keep every clock net above the leaf level (a trunk net) on
 # M5 and M6, with nothing on another layer but the via stack over each of its
@@ -36,13 +36,16 @@
 # wires afterwards (flow/trunks.tcl).
 
 import heapq
+import os
+import re
+import subprocess
 import sys
 import time
 
 import numpy as np
 import odb
 
-IN_DB, NETS_FILE, OUT_DB, REPORT, RIP_LIST = sys.argv[1:6]
+IN_DB, NETS_FILE, OUT_DB, REPORT, RIP_LIST, THREADS = sys.argv[1:7]
 
 db = odb.dbDatabase.create()
 odb.read_db(db, IN_DB)
@@ -618,6 +621,39 @@ def claim_corners(array, pad, rect, owner, delta):
         claim_mask(array, i0, j0, mask, owner, delta)
 
 
+def claim_eol(array, pad, rect, owner, delta, layer):
+    """Via pads with an end beside a corner of rect: rect lies off the pad's
+    side by less than the end-of-line keep-out's side extension, and one of
+    its ends lies within the keep-out's reach of one of the pad's ends."""
+    x0, y0, x1, y1 = rect
+    side, reach = EOL_KEEPOUT[layer]
+    if RULES[layer]["vertical"]:
+        i0, i1 = index_range(X5, x0 - side - pad[2], x1 + side - pad[0])
+        j0, j1 = index_range(Y6, y0 - reach - pad[3], y1 + reach - pad[1])
+    else:
+        i0, i1 = index_range(X5, x0 - reach - pad[2], x1 + reach - pad[0])
+        j0, j1 = index_range(Y6, y0 - side - pad[3], y1 + side - pad[1])
+    if i1 < i0 or j1 < j0:
+        return
+    xs = X5[i0:i1 + 1][:, None]
+    ys = Y6[j0:j1 + 1][None, :]
+    if RULES[layer]["vertical"]:
+        gap = np.maximum(x0 - (xs + pad[2]), (xs + pad[0]) - x1)
+        ends = [ys + pad[1], ys + pad[3]]
+        theirs = (y0, y1)
+    else:
+        gap = np.maximum(y0 - (ys + pad[3]), (ys + pad[1]) - y1)
+        ends = [xs + pad[0], xs + pad[2]]
+        theirs = (x0, x1)
+    near = np.zeros(np.broadcast(xs, ys).shape, dtype=bool)
+    for end in ends:
+        for other in theirs:
+            near |= np.abs(end - other) < reach
+    mask = (gap >= 0) & (gap < side) & near
+    if mask.any():
+        claim_mask(array, i0, j0, mask, owner, delta)
+
+
 def index_range(values, lo, hi):
     """Indices of values strictly inside (lo, hi)."""
     return int(np.searchsorted(values, lo, side="right")), int(np.searchsorted(values, hi, side="left")) - 1
@@ -636,6 +672,7 @@ def rasterize(layer, rect, owner, delta=1):
         claim(m5_node, i0, i1, j0, j1, owner, delta)
         if not wide:
             claim_corners(m5_node, M5_PAD, rect, owner, delta)
+        claim_eol(m5_node, M5_PAD, rect, owner, delta, "M5")
         # segment j..j+1 overlaps if Y6[j] < y1 + sy and Y6[j+1] > y0 - sy
         e0 = int(np.searchsorted(Y6, y0 - sy, side="left")) - 1
         e1 = int(np.searchsorted(Y6, y1 + sy, side="left")) - 1
@@ -651,6 +688,7 @@ def rasterize(layer, rect, owner, delta=1):
         claim(m6_node, i0, i1, j0, j1, owner, delta)
         if not wide:
             claim_corners(m6_node, M6_PAD, rect, owner, delta)
+        claim_eol(m6_node, M6_PAD, rect, owner, delta, "M6")
         e0 = int(np.searchsorted(X5, x0 - sx, side="left")) - 1
         e1 = int(np.searchsorted(X5, x1 + sx, side="left")) - 1
         j0, j1 = index_range(Y6, y0 - sy - HALF6, y1 + sy + HALF6)
@@ -1105,36 +1143,41 @@ def reset(kept):
         for layer, rect in old_wires.get(name, []):
             shapes.add(layer, rect, FOREIGN)
             rasterize(layer, rect, BLOCKED)
+    for layer, rect in keepouts:
+        add_obstacle(layer, rect, FOREIGN)
+        rasterize(layer, rect, BLOCKED)
 
 
-kept = set()
-first = []
-reasons = {}
-attempt = 0
-while True:
-    attempt += 1
-    started = time.time()
-    reset(kept)
-    names = [name for name in trunk_names if name not in kept]
-    results, routes = route_all(names, first)
-    failed = sorted(name for name, (state, _) in results.items() if state == "kept")
-    # A net that failed behind others is tried again ahead of them; one that
-    # fails ahead keeps its old wire.
-    late = [name for name in failed if name not in first]
-    log(f"pass {attempt}: {len(routes)} of {len(names)} nets routed, {len(failed)} failed, "
-        f"{len(late)} of them to go first, {time.time() - started:.0f} s")
-    for name in failed:
-        log(f"  {name}: {results[name][1]}")
-    if not failed:
-        break
-    if late:
-        first += late
-        continue
-    for name in failed:
-        reasons.setdefault(name, results[name][1])
-    kept |= set(failed)
-    first = [name for name in first if name not in kept]
-final_results = results
+def route_passes():
+    """Routes every trunk net in passes; returns (results, routes, reasons)."""
+    kept = set()
+    first = []
+    reasons = {}
+    attempt = 0
+    while True:
+        attempt += 1
+        started = time.time()
+        reset(kept)
+        names = [name for name in trunk_names if name not in kept]
+        results, routes = route_all(names, first)
+        failed = sorted(name for name, (state, _) in results.items() if state == "kept")
+        # A net that failed behind others is tried again ahead of them; one that
+        # fails ahead keeps its old wire.
+        late = [name for name in failed if name not in first]
+        log(f"pass {attempt}: {len(routes)} of {len(names)} nets routed, {len(failed)} failed, "
+            f"{len(late)} of them to go first, {time.time() - started:.0f} s")
+        for name in failed:
+            log(f"  {name}: {results[name][1]}")
+        if not failed:
+            break
+        if late:
+            first += late
+            continue
+        for name in failed:
+            reasons.setdefault(name, results[name][1])
+        kept |= set(failed)
+        first = [name for name in first if name not in kept]
+    return results, routes, reasons
 
 
 # ------------------------------------------------------------------------------
@@ -1209,7 +1252,7 @@ def net_graph(chosen, entries, edges):
     return links
 
 
-def encode(net, links, root):
+def encode(net, links, root, target_tech):
     """Writes links as the net's wire, each link a path of its own, as the
     detailed router writes its wires: extraction joins them by their points,
     where it split a tree whose branches start at via junctions. Returns the
@@ -1236,38 +1279,107 @@ def encode(net, links, root):
                 continue
             done.add(key)
             if kind == "wire":
-                encoder.newPath(tech.findLayer(a[2]), "FIXED")
+                encoder.newPath(target_tech.findLayer(a[2]), "FIXED")
                 encoder.addPoint(a[0], a[1])
                 encoder.addPoint(b[0], b[1])
             else:
                 lower = a if METALS.index(a[2]) < METALS.index(b[2]) else b
-                encoder.newPath(tech.findLayer(lower[2]), "FIXED")
+                encoder.newPath(target_tech.findLayer(lower[2]), "FIXED")
                 encoder.addPoint(lower[0], lower[1])
-                encoder.addTechVia(VIAS[kind][0])
+                encoder.addTechVia(target_tech.findVia(VIA_NAMES[kind]))
     encoder.end()
     return [node for node in links if node not in seen]
 
+
+def write_routes(routes):
+    """Writes OUT_DB: the input database with each routed net's new wire."""
+    out_db = odb.dbDatabase.create()
+    odb.read_db(out_db, IN_DB)
+    out_block = out_db.getChip().getBlock()
+    for name in trunk_names:
+        if name not in routes:
+            continue
+        chosen, entries, tree, edges = routes[name]
+        links = net_graph(chosen, entries, edges)
+        parts, landing, good, points = chosen[0][1]
+        if points is None:
+            root = (landing[0], landing[1], "M5")
+        elif points[4]:
+            root = (points[2], points[1], "M2")
+        else:
+            root = (points[0], points[1], "M1")
+        missing = encode(out_block.findNet(name), links, root, out_db.getTech())
+        if missing:
+            raise SystemExit(f"trunk_route.py: {name}: {len(missing)} points not reached from the driver")
+    odb.write_db(out_db, OUT_DB)
+    odb.dbDatabase.destroy(out_db)
+
+
+def trunk_markers(check_round, routed):
+    """Runs the detailed router's rule check on OUT_DB in a session of its
+    own and returns the markers whose nets are all routed trunk nets or
+    supplies, as (layer, rect, nets)."""
+    stem = os.path.splitext(REPORT)[0]
+    script = f"{stem}_check{check_round}.tcl"
+    output = f"{stem}_check{check_round}.rpt"
+    with open(script, "w") as out:
+        out.write(f"read_db {OUT_DB}\n")
+        out.write(f"drt::check_drc -output_file {output} -marker_name trunk_check\n")
+    run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", THREADS, script],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode != 0 or not os.path.exists(output):
+        print(run.stdout)
+        raise SystemExit(f"trunk_route.py: the rule check of {OUT_DB} failed")
+    plain = {name.replace("\\", "") for name in routed}
+    found = []
+    with open(output) as report:
+        text = report.read()
+    for marker in text.split("violation type:")[1:]:
+        lines = marker.strip().split("\n")
+        nets = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", lines[1])]
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", marker)
+        if box is None:
+            raise SystemExit(f"trunk_route.py: unread marker in {output}: {lines[0]}")
+        trunks = [name for name in nets if name in plain]
+        if not trunks or any(name not in plain and name not in ("VDD", "VSS") for name in nets):
+            continue
+        x0, y0, x1, y1 = (round(float(value) * DBU) for value in box.groups()[:4])
+        found.append((box.group(5), (x0, y0, x1, y1), trunks, lines[0].strip()))
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Check rounds: a rule that the script's wiring breaks against trunk nets or
+# supplies alone becomes a keep-out, and every net is routed again
+# ------------------------------------------------------------------------------
+
+# The detailed router's check sees rules that the grid model above takes
+# only conservatively or not at all, such as an end-of-line keep-out between
+# two via enclosures that a pad joins. The trunk stage would leave such a net
+# to the router, so its marker is kept out here instead.
+CHECK_ROUNDS = 3
+keepouts = []
+for check_round in range(1, CHECK_ROUNDS + 1):
+    results, routes, reasons = route_passes()
+    write_routes(routes)
+    started = time.time()
+    markers = trunk_markers(check_round, routes)
+    log(f"check {check_round}: {len(markers)} markers on trunk nets and supplies alone, {time.time() - started:.0f} s")
+    for layer, rect, nets, kind in markers:
+        log(f"  {kind} on {layer} at {rect}: {' '.join(nets)}")
+    if not markers or check_round == CHECK_ROUNDS:
+        break
+    for layer, (x0, y0, x1, y1), nets, kind in markers:
+        keepouts.append((layer, (x0 - 1, y0 - 1, x1 + 1, y1 + 1)))
 
 with open(REPORT, "w") as report:
     routed = 0
     for name in trunk_names:
         if name in routes:
-            chosen, entries, tree, edges = routes[name]
-            links = net_graph(chosen, entries, edges)
-            parts, landing, good, points = chosen[0][1]
-            if points is None:
-                root = (landing[0], landing[1], "M5")
-            elif points[4]:
-                root = (points[2], points[1], "M2")
-            else:
-                root = (points[0], points[1], "M1")
-            missing = encode(block.findNet(name), links, root)
-            if missing:
-                raise SystemExit(f"trunk_route.py: {name}: {len(missing)} points not reached from the driver")
             routed += 1
-            report.write(f"{name:48s} routed  {final_results[name][1]}\n")
+            report.write(f"{name:48s} routed  {results[name][1]}\n")
         else:
-            report.write(f"{name:48s} kept    {reasons.get(name, final_results.get(name, ('', '?'))[1])}\n")
+            report.write(f"{name:48s} kept    {reasons.get(name, results.get(name, ('', '?'))[1])}\n")
     for line in log_lines:
         report.write(f"# {line}\n")
     report.write(f"# {routed} of {len(trunk_names)} trunk nets routed by script\n")
@@ -1277,4 +1389,3 @@ with open(RIP_LIST, "w") as out:
     for owner in sorted(ripped):
         out.write(signal_names[owner - SIGNAL_BASE] + "\n")
 log(f"{len(ripped)} signal nets to reroute round the new via stacks")
-odb.write_db(db, OUT_DB)
