@@ -1232,6 +1232,31 @@ def net_graph(chosen, entries, edges):
         pa = (int(X5[ia]), int(Y6[ja]), "M%d" % la)
         pb = (int(X5[ib]), int(Y6[jb]), "M%d" % lb)
         link(pa, pb, "V5" if la != lb else "wire")
+    # A wire that passes over a point of the net on its own layer is split
+    # there. Extraction joins wires only at their end points: in run R25 a
+    # landing's entry overlapped a grid run from the same crossing, and the
+    # pin behind it came out of the extraction unconnected.
+    on_line = {}
+    for node in links:
+        on_line.setdefault((node[2], "x", node[0]), []).append(node)
+        on_line.setdefault((node[2], "y", node[1]), []).append(node)
+    for a in list(links):
+        for b, kind in list(links.get(a, [])):
+            if kind != "wire" or not a < b:
+                continue
+            if a[0] == b[0]:
+                low, high = sorted((a[1], b[1]))
+                inside = [n for n in on_line[(a[2], "x", a[0])] if low < n[1] < high]
+            else:
+                low, high = sorted((a[0], b[0]))
+                inside = [n for n in on_line[(a[2], "y", a[1])] if low < n[0] < high]
+            if not inside:
+                continue
+            links[a].remove((b, kind))
+            links[b].remove((a, kind))
+            chain = sorted([a, b] + inside)
+            for c, d in zip(chain, chain[1:]):
+                link(c, d, "wire")
     # Points inside a straight run are dropped, so that each run is one shape.
     changed = True
     while changed:
