@@ -1210,8 +1210,10 @@ def net_graph(chosen, entries, edges):
         for a, b in zip(chain, chain[1:]):
             link((a[0], a[1], layer), (b[0], b[1], layer), "wire")
 
+    ports = set()
     for pin_name, (parts, landing, good, points) in chosen:
         if points is None:
+            ports.add((landing[0], landing[1], "M5"))
             continue
         xp, y2, x3, y4, from_m2 = points
         x5 = landing[0]
@@ -1263,7 +1265,7 @@ def net_graph(chosen, entries, edges):
         changed = False
         for node in list(links):
             out = links.get(node)
-            if not out or len(out) != 2 or out[0][1] != "wire" or out[1][1] != "wire":
+            if node in ports or not out or len(out) != 2 or out[0][1] != "wire" or out[1][1] != "wire":
                 continue
             (a, _), (b, _) = out
             if a == b or not ((a[0] == node[0] == b[0]) or (a[1] == node[1] == b[1])):
