@@ -84,7 +84,7 @@ while it measures, so the chip must derate each instance of the block. The
 block is signed off with 5% on cells and nets and 10% on the macros. Only mode
 func has timing models. Mode shift is covered by its SDC file. Inside the
 block, hold keeps at least 6 ps beyond the 8 ps uncertainty at every corner
-(+10.1 ps at FF in run R22, the database handed over), the most by which a
+(+10.1 ps at FF in run R27, the database handed over), the most by which a
 flat top-level timing run has been seen to read a block's internal hold
 worse than the block alone.
 
@@ -251,7 +251,7 @@ for these two frequencies.
 
 The insertion delay of each clock, from its pin to the register and macro
 clock pins, is given below for balancing the chip's clock tree. The figures
-are measured on the routed database of run R22, the one handed over, with the sign-off constraints, so
+are measured on the routed database of run R27, the one handed over, with the sign-off constraints, so
 the SS figures carry the 5% late derate, and they count from the clock source
 through the specified BUFx2 driver (44.9 ps to the core_clk pin at SS). The
 timing models, written without that driver, count their arcs from the clock
@@ -260,12 +260,12 @@ pins and already contain these delays.
 ==========  ======  ===============  ===============  ===============
 Clock       Corner  Mean (ps)        Min (ps)         Max (ps)
 ==========  ======  ===============  ===============  ===============
-core_clk    SS      313.9            287.1            345.7
-core_clk    TT      234.9            214.0            258.9
-core_clk    FF      191.9            173.8            210.2
-pma_clk     SS      175.9            168.1            181.3
-pma_clk     TT      127.7            122.0            132.0
-pma_clk     FF      101.6            96.6             106.1
+core_clk    SS      313.3            286.5            345.6
+core_clk    TT      234.3            213.5            258.4
+core_clk    FF      191.3            173.4            209.5
+pma_clk     SS      176.2            168.1            181.5
+pma_clk     TT      128.0            122.1            132.4
+pma_clk     FF      102.0            96.9             106.5
 ==========  ======  ===============  ===============  ===============
 
 5.3 Port budgets
@@ -477,8 +477,4 @@ Item                               State
 Standard's circulant table         The project's own table stands in, so the
                                    block does not yet encode the standard's
                                    code (the specification, section 13).
-Clock trunks off M5-M6             109 segments on M2 to M4 and M7, on
-                                   six of the 184 trunk nets, which keep
-                                   the router's wiring (rule report, run
-                                   R22; 23 in R18, 2,482 in R14 to R17)
 =================================  ==========================================

@@ -631,19 +631,19 @@ stronger buffers, no leaf was early enough to need a step.
 The insertion delay and skew as built are given below, from the clock report
 on the routed, extracted database of run R10b (the skew step alone, as in
 run R11), of run R14 (the stronger buffers as well, as in run R15) and of
-run R22 (the trunks routed by script on M5-M6 as well, section 11, and the
+run R27 (the trunks routed by script on M5-M6 as well, section 11, and the
 RTL of the repairs after the freeze).
 
 ===========  ======  ==========================  ==========================  ==========================
-Clock        Corner  Routed (ps, R10b)           Routed (ps, R14)            Routed (ps, R22)
+Clock        Corner  Routed (ps, R10b)           Routed (ps, R14)            Routed (ps, R27)
 ===========  ======  ==========================  ==========================  ==========================
-core_clk     SS      294 to 373, skew 78.5       270 to 336, skew 65.4       287 to 346, skew 58.6
-core_clk     TT      220 to 287, skew 67         204 to 256, skew 52         214 to 259, skew 45
-core_clk     FF      179 to 242, skew 62         169 to 218, skew 49         174 to 210, skew 36
-pma_clk      SS      167 to 187, skew 20         167 to 187, skew 20         168 to 181, skew 13
+core_clk     SS      294 to 373, skew 78.5       270 to 336, skew 65.4       287 to 346, skew 59.1
+core_clk     TT      220 to 287, skew 67         204 to 256, skew 52         214 to 258, skew 45
+core_clk     FF      179 to 242, skew 62         169 to 218, skew 49         173 to 210, skew 36
+pma_clk      SS      167 to 187, skew 20         167 to 187, skew 20         168 to 182, skew 13
 ===========  ======  ==========================  ==========================  ==========================
 
-In run R22 the latest core_clk sink at SS comes at 345.7 ps, a buffer
+In run R27 the latest core_clk sink at SS comes at 345.6 ps, a buffer
 macro's clock. Its tree came out of the router with detours on the west
 half's upper levels (clknet_1_0_0 carried 119 um of wire for two loads 31 um
 away), which the last repair stage's reroute and the trunk stage removed.
@@ -810,10 +810,11 @@ on M5 and M6 only                    clock nets in global routing; after     fro
                                      the last repair, the trunk nets
                                      routed by script on M5-M6 as FIXED
                                      wires with a via stack at each pin,
-                                     except a net whose script wiring
-                                     breaks a routing rule against
-                                     another trunk net, the grid or
-                                     itself, which the router routes
+                                     checked by the router's rule check;
+                                     a net whose wiring still breaks a
+                                     rule against another trunk net,
+                                     the grid or itself is left to the
+                                     router
 Cells with five or more signal       placement padding by master, computed   every such instance has a free site
 pins padded by one site each side    from the libraries, set before every    on each side
                                      legalization
@@ -901,8 +902,4 @@ Standard's circulant table            the project's own table is used. The
                                       standard's table replaces it when it is
                                       available, and a decoder for the standard
                                       rejects every codeword until then.
-Clock trunks on M5 and M6             109 segments on six trunk nets that
-                                      the trunk stage could not route or
-                                      left to the router (section 11, run
-                                      R22; 23 in R18, 2,482 in R14 to R17)
 ====================================  ==========================================

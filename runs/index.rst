@@ -40,10 +40,15 @@ R19    0c0e7b5     clean make signoff             +26.2        0          +0.9  
 R20    75e2865     R19 build, trunk stage         -            -          -         -          -          -            ``closure-r19.rst``
 R21    40c2020     R19 build, trunk stage         +25.7        0          +10.1     0          0          5,968 cells  ``closure-r19.rst``
 R22    21a9e72     R19 build, trunk stage         +26.0        0          +10.1     0          0          5,968 cells  ``closure-r19.rst``
+R23    5e02cb1     R19 build, trunk stage         +17.1        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
+R24    5e02cb1     stopped at the tree stage      -            -          -         -          -          -            ``closure-r23.rst``
+R25    5422c11     clean make signoff             +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
+R26    b272a20     R25 build, trunk stage         -            -          -         -          -          -            ``closure-r23.rst``
+R27    2327ff0     R25 build, trunk stage         +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
 Run R18, a clean ``make signoff`` of commit f908c96 with an empty build
-folder, gave SIGNOFF PASS with 29 checks; it is the current database. Commit f908c96 adds a stage
+folder, gave SIGNOFF PASS with 29 checks. Run R27 (``closure-r23.rst``) is the current database. Commit f908c96 adds a stage
 after ``eco_final`` that routes the clock trunk nets by script on M5-M6;
 the rule report's trunk misses fell from 2,482 to 23. Run R17b was run
 R17's build continued from that stage on with the same scripts, and gave
@@ -78,7 +83,7 @@ continued on commit e71a26a (tree design 4) from the tree stage on
 The stages up to placement of R6 to R15 ran the scripts of R5 (R6's placed
 DEF and synthesized netlist are byte for byte R5's, and R7 reproduced
 R6b's figures), so the placement figures below hold for them too. The
-figures that the sign-off run records, now R18's, are in
+figures that the sign-off run records, now R27's, are in
 ``signoff.csv``, and ``routed.png`` is R18's routed layout (``make
 picture_routed`` in R18's build).
 

@@ -10,24 +10,28 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The sign-off command gives **SIGNOFF PASS** (29 checks) on `make signoff`
-of commit 21a9e72 (run R22), as on 40c2020 (run R21). Both continued run
-R19, a clean `make signoff` of commit 0c0e7b5 in an empty build folder,
-from the trunk stage on; every stage before it is R19's, and the commits
-between change only the trunk stage, the testbench and its make targets,
-the sign-off configuration and documents. The RTL holds the repairs of commits
-2aad350, 4efc290 and 07408ec (see "RTL freeze"), each with a test in
-`make bench_cases`. core_clk meets its insertion delay (345.7 ps at SS) and
-the block keeps 10.1 ps of hold at FF. The project's rule report still
-counts 109 clock-trunk segments off M5-M6 on six of the 184 trunk nets, so
-`make signoff` fails and the block is not signed off. The database is R22's.
+The block is signed off. The sign-off command gives **SIGNOFF PASS** (29
+checks) on `make signoff` of commit 2327ff0 (run R27), and every project
+check of that target passes, the rule report included: all 184 clock-trunk
+nets run on M5-M6 apart from the via stack at each pin. R27 continued run
+R25, a clean `make signoff` of commit 5422c11 in an empty build folder, from
+the trunk stage on; the commits between change only the trunk script, its
+make recipe and documents. A
+clean run of 2327ff0 itself (R28) was not finished when this was written.
+The RTL holds the repairs of commits 2aad350, 4efc290 and 07408ec (see "RTL
+freeze"), each with a test in `make bench_cases`. core_clk meets its
+insertion delay (345.6 ps at SS) and the block keeps 10.1 ps of hold at FF.
+The database handed over is R27's. The open item that remains, the
+standard's circulant table, is listed below.
+
 Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The open
-items are listed below with their figures.
+items are listed below with their figures. The layout picture is R22's, whose
+placement and signal routing R27 keeps.
 
 ## Targets and results
 
 Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R19 to R22 are recorded in `runs/closure-r19.rst`, R17 to
+`runs/index.rst`. R23 to R28 are recorded in `runs/closure-r23.rst`, R19 to R22 in `runs/closure-r19.rst`, R17 to
 R18 in `runs/closure-r18.rst`, R16 in `runs/closure-r16.rst`, R12 to R15 in
 `runs/closure-r12.rst`, R10, R10b and R11 in `runs/closure-r10.rst`, R9 and
 R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6 and R6b
@@ -37,29 +41,29 @@ only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R21, R22 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R21, R22 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R21, R22 |
-| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R21, R22 |
-| SRAM macros | 12 | 12 | R21, R22 |
-| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R21, R22 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R21, R22 |
-| Setup, func, SS / TT / FF | no negative slack | +26.0 / +269.0 / +349.6 ps; shift +5,568.3 ps at SS (R18: +30.0 at SS) | R22 |
-| Hold, func, SS / TT / FF | no negative slack | +24.8 / +16.6 / +10.1 ps, with 6 ps kept for a top level's flat timing (R18: +31.9 / +20.1 / +9.2; R19 +0.9 at FF before the trunk stage's hold round) | R22 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.7 ps, pass (mean 313.9 ps; TT 258.9 and FF 210.2 ps; R18 327.9 ps, R11 372.6 ps) / 181.3 ps at SS | R22 |
-| Skew, core_clk / pma_clk | at most 80 ps | 58.6 ps, pass (287.1 to 345.7 ps; TT 44.8 and FF 36.4 ps; R18 60.8 ps, R11 78.5 ps) / 13.2 ps at SS | R22 |
-| Clock-pin slew at TT | at most 60 ps | 42.2 ps worst, pass (R5: 69.2 ps on 2 pins) | R22 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R21, R22 |
-| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R21, R22 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R21, R22 |
-| Global-route overflow, router DRC | none | 0 (R19's route), 0 | R21, R22 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R21, R22 |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R21, R22 |
-| Rule report | clean | 109 clock-trunk segments off M5-M6 on 6 of the 184 trunk nets (**miss**; R21 148 on 9 nets, R18 23 on 1 net, R14 to R17 2,482); padding and M7 tracks clean in the database and the LEF | R22 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R21, R22 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R21, R22 |
-| Mutants | as the sign-off bars | pass (86.7%, control 80.0%; R18 86.7%, 85.0% on the RTL before the repairs) | R21, R22 |
-| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R21, R22 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R22, R27 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R22, R27 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R22, R27 |
+| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R22, R27 |
+| SRAM macros | 12 | 12 | R22, R27 |
+| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R22, R27 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R22, R27 |
+| Setup, func, SS / TT / FF | no negative slack | +26.0 / +271.3 / +349.9 ps; shift +5,568.7 ps at SS (R22: +26.0 at SS) | R27 |
+| Hold, func, SS / TT / FF | no negative slack | +25.0 / +16.8 / +10.1 ps, with 6 ps kept for a top level's flat timing (R22: +24.8 / +16.6 / +10.1; +0.3 at FF before the trunk stage's hold round) | R27 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.6 ps, pass (mean 313.3 ps; TT 258.4 and FF 209.5 ps; R22 345.7 ps, R11 372.6 ps) / 181.5 ps at SS | R27 |
+| Skew, core_clk / pma_clk | at most 80 ps | 59.1 ps, pass (286.5 to 345.6 ps; TT 44.9 and FF 36.1 ps; R22 58.6 ps, R11 78.5 ps) / 13.4 ps at SS | R27 |
+| Clock-pin slew at TT | at most 60 ps | 42.1 ps worst, pass (R5: 69.2 ps on 2 pins) | R27 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R22, R27 |
+| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R22, R27 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R22, R27 |
+| Global-route overflow, router DRC | none | 0 (R19's route), 0 | R22, R27 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R22, R27 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R22, R27 |
+| Rule report | clean | clean: no clock-trunk segment off M5-M6 on the 184 trunk nets (R22 109 on 6 nets, R18 23 on 1 net, R14 to R17 2,482); padding and M7 tracks clean in the database and the LEF | R25, R27 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R22, R27 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R22, R27 |
+| Mutants | as the sign-off bars | pass (86.7%, control 80.0%; R18 86.7%, 85.0% on the RTL before the repairs) | R22, R27 |
+| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R22, R27 |
 
 ## RTL freeze
 
@@ -86,7 +90,7 @@ synthesis, floorplan, the power grid (IR drop passes), scan, placement,
 routing, extraction, GDS, DRC and LVS, setup and hold at every corner,
 clock-pin and signal slew, core_clk's skew and insertion delay, 6 ps of
 hold at FF kept for a top level's flat timing, the RTL against the final
-netlist (all in runs R21 and R22), the hand-off views with their read-back, and the
+netlist, the chip's clock-trunk rule (all in run R27), the hand-off views with their read-back, and the
 project's scan shift, reset, Vt share and floorplan checks.
 
 core_clk's insertion delay missed from run R1 to run R11 (441 to 372.6 ps
@@ -104,21 +108,6 @@ Open, each in `signoff/pending` with its figure:
 - The standard's circulant shift table is not available here. The project's
   own table, generated with a fixed seed, stands in, so the block does not yet
   encode the standard's code.
-- The rule report counts 109 clock-trunk segments off M5-M6 (run R22) on
-  six of the 184 trunk nets; the trunk stage (`flow/trunk_route.py`,
-  `flow/trunks.tcl`) routes the other 178 by script as FIXED wires on
-  M5-M6 with a via stack inside the rule's 80 nm window at each pin. Four
-  nets keep the detailed router's wiring because the script found no via
-  stack at two pins and no M5-M6 path to two others. Two more are left to
-  the router because their script wiring broke corner spacing on M5
-  between two of their own shapes, which the script does not check and the
-  router cannot repair while the nets are held (`runs/closure-r19.rst`;
-  run R21 left five, three of them for an end-of-line keep-out between
-  shapes on one track, which the script checks since commit 21a9e72).
-  Run R18, on the RTL before the repairs, left
-  23 segments on one net; the detailed router alone left 2,482 (runs R14
-  to R17), and six trials on its guides 1,095 to 2,364
-  (`runs/closure-r12/trunk-trials.txt`).
 - Weakness, not a miss: the rtl check's pass rests in part on random
   runs (624 of 18,635 compare points, downstream of the registers listed
   under `[[retimed]]`). Synthesis leaves eight copied flip-flops in
@@ -193,7 +182,7 @@ starts with 'tool:' and names the stand-in; at present there is none.
 | `make grid_report` | static drop estimate of the power grid on the placed database |
 | `make views` | the hand-off views into `build/views/`, with their read-back |
 | `make eco`, `make eco_final` | the timing ECO on the routed database, then, on the ECO's own parasitics, the buffers above core_clk's latest sinks made stronger, its early clock leaves slowed into the skew window, and the last slew, capacitance, fanout and hold repair |
-| `make trunks` | the clock trunk nets routed by script on M5-M6 as FIXED wires, the signal nets they displace routed again and spacing repaired by the detailed router, a trunk net whose script wiring breaks a rule against fixed shapes left to the router, then hold repaired again on the stage's own extraction (`flow/trunk_route.py`, `flow/trunks.tcl`) |
+| `make trunks` | the clock trunk nets routed by script on M5-M6 as FIXED wires, checked against the rules within each net and by the detailed router's rule check (a marker on trunk nets and supplies alone is kept out and every net routed again, up to three rounds), the signal nets they displace routed again and spacing repaired by the detailed router, a trunk net whose wiring still breaks a rule against fixed shapes left to the router, then hold repaired again on the stage's own extraction (`flow/trunk_route.py`, `flow/trunks.tcl`) |
 | `make clock_report`, `make clock_nets` | insertion delay and skew per domain and corner (with `CLOCK_STAGE=4_1_tree` or `4_cts` on the tree stage's database, and `CLOCK_GLOBAL_ROUTE=1` on a global route of it); the arrival at each clock net's driver and sinks with its routed layers |
 | `make signoff` | every stage to GDS, then the project's reports, the views and the full `signoff run` |
 
