@@ -133,10 +133,11 @@ Mutants, all / control             86.7 / 80.0%           86.7 / 80.0%
 Trunk segments off M5-M6           109 (6 nets)           0
 =================================  =====================  =====================
 
-Run R28, a clean ``make signoff`` of 2327ff0 in an empty build folder, was
-started at 13:26 and had reached the rule report (no trunk segment off
-M5-M6) when this record was written; its sign-off verdict is not recorded
-here.
+Run R28, a clean ``make signoff`` of 2327ff0 in an empty build folder,
+13:26 to 15:02, gives SIGNOFF PASS with 29 checks, every project check
+passing, no clock-trunk segment off M5-M6, and R27's slacks (setup +26.0 ps
+at SS, hold +10.1 ps at FF) and clock report (core_clk 345.6 ps latest at
+SS, 59.1 ps of skew).
 
 Not run
 =======

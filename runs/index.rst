@@ -45,6 +45,7 @@ R24    5e02cb1     stopped at the tree stage      -            -          -     
 R25    5422c11     clean make signoff             +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
 R26    b272a20     R25 build, trunk stage         -            -          -         -          -          -            ``closure-r23.rst``
 R27    2327ff0     R25 build, trunk stage         +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
+R28    2327ff0     clean make signoff             +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
 Run R18, a clean ``make signoff`` of commit f908c96 with an empty build

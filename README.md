@@ -16,8 +16,9 @@ check of that target passes, the rule report included: all 184 clock-trunk
 nets run on M5-M6 apart from the via stack at each pin. R27 continued run
 R25, a clean `make signoff` of commit 5422c11 in an empty build folder, from
 the trunk stage on; the commits between change only the trunk script, its
-make recipe and documents. A
-clean run of 2327ff0 itself (R28) was not finished when this was written.
+make recipe and documents. Run R28, a clean `make signoff` of 2327ff0 in an
+empty build folder, gives the same verdict and the same slacks and clock
+figures.
 The RTL holds the repairs of commits 2aad350, 4efc290 and 07408ec (see "RTL
 freeze"), each with a test in `make bench_cases`. core_clk meets its
 insertion delay (345.6 ps at SS) and the block keeps 10.1 ps of hold at FF.
