@@ -113,14 +113,17 @@ With ``LANES`` = 1 this holds while the configuration words of a slot number
 no more than S(L) - 1 less the lane cycles of the rule in section 2 of the
 Foraker-FEC Specification (31 at full length, 28 at L = 111).
 
-A profile read costs one PMA word (1.286 core cycles) on the line. While the
-reads average no more than two a codeword, the buffer absorbs 444 such
-delays, after which ingress_ready is held low until the egress has caught up.
-Replies leave only between pairs, and at most four go ahead of a pair that is
-due (section 3.2). With more than two reads a codeword, the sixth outstanding
-read therefore holds ingress_ready low until the leaving pair has ended
-(section 4.1), and the framer falls below line rate. A start word held behind
-reads takes its t(n) from the cycle in which it is taken.
+A profile read costs one PMA word (1.286 core cycles) on the line. While no
+two codeword slots that follow each other carry more than four reads between
+them, the buffer absorbs 444 such delays, after which ingress_ready is held
+low until the egress has caught up. Replies leave only between pairs, and at
+most four go ahead of a pair that is due (section 3.2); once the buffer is
+full, pairs leave back to back, so four reads for each pair is the most the
+egress carries at line rate. With more, the sixth outstanding read holds
+ingress_ready low until the leaving pair has ended (section 4.1), and the
+framer falls below line rate, even where the reads average no more than two
+a codeword over a longer span. A start word held behind reads takes its t(n)
+from the cycle in which it is taken.
 
 
 3. Egress stream

@@ -296,7 +296,8 @@ sustained rate of 347.22 core cycles per full-length codeword. The workload
 run must therefore offer fewer than 2,574 codewords. It offers 24, which ends
 with a lag of about 5 cycles and measures the 347-cycle spacing. A profile read costs one
 PMA word (1.286 cycles) on the line in the same way, and the buffer absorbs
-444 of them at line rate.
+444 of them at line rate, at the read rate that the Interface Specification,
+section 2.3, gives.
 
 
 5. Codeword buffer
