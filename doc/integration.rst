@@ -84,7 +84,7 @@ while it measures, so the chip must derate each instance of the block. The
 block is signed off with 5% on cells and nets and 10% on the macros. Only mode
 func has timing models. Mode shift is covered by its SDC file. Inside the
 block, hold keeps at least 6 ps beyond the 8 ps uncertainty at every corner
-(+10.1 ps at FF in run R27, the database handed over), the most by which a
+(+10.1 ps at FF in run R29, the database handed over), the most by which a
 flat top-level timing run has been seen to read a block's internal hold
 worse than the block alone.
 
@@ -251,7 +251,7 @@ for these two frequencies.
 
 The insertion delay of each clock, from its pin to the register and macro
 clock pins, is given below for balancing the chip's clock tree. The figures
-are measured on the routed database of run R27, the one handed over, with the sign-off constraints, so
+are measured on the routed database of run R29, the one handed over, with the sign-off constraints, so
 the SS figures carry the 5% late derate, and they count from the clock source
 through the specified BUFx2 driver (44.9 ps to the core_clk pin at SS). The
 timing models, written without that driver, count their arcs from the clock

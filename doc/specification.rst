@@ -632,11 +632,11 @@ stronger buffers, no leaf was early enough to need a step.
 The insertion delay and skew as built are given below, from the clock report
 on the routed, extracted database of run R10b (the skew step alone, as in
 run R11), of run R14 (the stronger buffers as well, as in run R15) and of
-run R27 (the trunks routed by script on M5-M6 as well, section 11, and the
+run R29 (the trunks routed by script on M5-M6 as well, section 11, and the
 RTL of the repairs after the freeze).
 
 ===========  ======  ==========================  ==========================  ==========================
-Clock        Corner  Routed (ps, R10b)           Routed (ps, R14)            Routed (ps, R27)
+Clock        Corner  Routed (ps, R10b)           Routed (ps, R14)            Routed (ps, R29)
 ===========  ======  ==========================  ==========================  ==========================
 core_clk     SS      294 to 373, skew 78.5       270 to 336, skew 65.4       287 to 346, skew 59.1
 core_clk     TT      220 to 287, skew 67         204 to 256, skew 52         214 to 258, skew 45
@@ -644,7 +644,7 @@ core_clk     FF      179 to 242, skew 62         169 to 218, skew 49         173
 pma_clk      SS      167 to 187, skew 20         167 to 187, skew 20         168 to 182, skew 13
 ===========  ======  ==========================  ==========================  ==========================
 
-In run R27 the latest core_clk sink at SS comes at 345.6 ps, a buffer
+In run R29 the latest core_clk sink at SS comes at 345.6 ps, a buffer
 macro's clock. Its tree came out of the router with detours on the west
 half's upper levels (clknet_1_0_0 carried 119 um of wire for two loads 31 um
 away), which the last repair stage's reroute and the trunk stage removed.

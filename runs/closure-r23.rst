@@ -1,5 +1,5 @@
 ==============================================================================
-Runs R23 to R28: every clock trunk on M5-M6
+Runs R23 to R29: every clock trunk on M5-M6
 ==============================================================================
 
 Run R22 left 109 clock-trunk segments off M5-M6 on six of the 184 trunk
@@ -139,9 +139,26 @@ passing, no clock-trunk segment off M5-M6, and R27's slacks (setup +26.0 ps
 at SS, hold +10.1 ps at FF) and clock report (core_clk 345.6 ps latest at
 SS, 59.1 ps of skew).
 
+Run R29: clean make signoff of ba514b3
+======================================
+
+Run R29 is a clean ``make signoff THREADS=8`` of ba514b3 (whose design
+inputs are those of 2327ff0) on a new machine in an empty build folder,
+16:15 to 17:50. It gives SIGNOFF PASS with 29 checks, and every project
+check passes (``closure-r23/signoff-summary-r29.txt``). The figures it
+writes to ``runs/signoff.csv`` are R27's, figure for figure (the file is
+unchanged), and its clock report and rule report totals equal R27's. Its
+trunk stage's summary lines equal R27's apart from the seconds
+(``closure-r23/trunk-stage-r29.txt``): 184 of 184 trunk nets routed by
+script, the same three M3 end-of-line markers on clknet_leaf_67 kept out in
+the second round, 38 signal nets routed again, 7 hold buffers, and 0
+violations after the detailed route. Its database is the one handed over,
+and ``runs/routed.png`` is its layout picture (``make picture_routed`` in
+R29's build).
+
 Not run
 =======
 
-DRC seeds other than the sign-off's default were not run on R23 to R28.
+DRC seeds other than the sign-off's default were not run on R23 to R29.
 The M3 end-of-line marker of clknet_leaf_67 is avoided by the check rounds,
 not explained: the script's model of the rule does not predict it.

@@ -46,10 +46,11 @@ R25    5422c11     clean make signoff             +26.0        0          +10.1 
 R26    b272a20     R25 build, trunk stage         -            -          -         -          -          -            ``closure-r23.rst``
 R27    2327ff0     R25 build, trunk stage         +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
 R28    2327ff0     clean make signoff             +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
+R29    ba514b3     clean make signoff             +26.0        0          +10.1     0          0          5,968 cells  ``closure-r23.rst``
 =====  ==========  =============================  ===========  =========  ========  =========  =========  ===========  ==========================
 
 Run R18, a clean ``make signoff`` of commit f908c96 with an empty build
-folder, gave SIGNOFF PASS with 29 checks. Run R27 (``closure-r23.rst``) is the current database. Commit f908c96 adds a stage
+folder, gave SIGNOFF PASS with 29 checks. Run R29 (``closure-r23.rst``) is the database handed over. Commit f908c96 adds a stage
 after ``eco_final`` that routes the clock trunk nets by script on M5-M6;
 the rule report's trunk misses fell from 2,482 to 23. Run R17b was run
 R17's build continued from that stage on with the same scripts, and gave
@@ -84,9 +85,9 @@ continued on commit e71a26a (tree design 4) from the tree stage on
 The stages up to placement of R6 to R15 ran the scripts of R5 (R6's placed
 DEF and synthesized netlist are byte for byte R5's, and R7 reproduced
 R6b's figures), so the placement figures below hold for them too. The
-figures that the sign-off run records, now R27's, are in
-``signoff.csv``, and ``routed.png`` is R18's routed layout (``make
-picture_routed`` in R18's build).
+figures that the sign-off run records, now R29's, are in
+``signoff.csv``, and ``routed.png`` is R29's routed layout (``make
+picture_routed`` in R29's build).
 
 Run R5 was a clean ``make signoff`` on commit 0633142.
 Its placed timing at SS was +117.8 ps on core_clk and +316.5 ps on pma_clk.

@@ -10,61 +10,46 @@ hardened level, `foraker_fec`, in ASAP7 at 1.0 GHz, with two update lanes
 
 ![Routed layout](runs/routed.png)
 
-The block is signed off. The sign-off command gives **SIGNOFF PASS** (29
-checks) on `make signoff` of commit 2327ff0 (run R27), and every project
-check of that target passes, the rule report included: all 184 clock-trunk
-nets run on M5-M6 apart from the via stack at each pin. R27 continued run
-R25, a clean `make signoff` of commit 5422c11 in an empty build folder, from
-the trunk stage on; the commits between change only the trunk script, its
-make recipe and documents. Run R28, a clean `make signoff` of 2327ff0 in an
-empty build folder, gives the same verdict and the same slacks and clock
-figures.
-The RTL holds the repairs of commits 2aad350, 4efc290 and 07408ec (see "RTL
-freeze"), each with a test in `make bench_cases`. core_clk meets its
-insertion delay (345.6 ps at SS) and the block keeps 10.1 ps of hold at FF.
-The database handed over is R27's. The open item that remains, the
-standard's circulant table, is listed below.
-
-Release 1.0 (tag `v1.0`) remains the hand-off of run R5's database. The open
-items are listed below with their figures. The layout picture is R22's, whose
-placement and signal routing R27 keeps.
+The block is signed off. `make signoff` of commit ba514b3 in an empty build
+folder (run R29) gives **SIGNOFF PASS** (29 checks), and every project check
+of that target passes, the rule report included: all 184 clock-trunk nets
+run on M5-M6 apart from the via stack at each pin. The database handed over
+is R29's, and the layout picture above is of it (`make picture_routed`).
+The commits after ba514b3 change only documents and run records. The RTL
+holds the changes listed under "RTL freeze", each with a test in
+`make bench_cases`. The one open item, the standard's circulant table, is
+listed under "Closed and open".
 
 ## Targets and results
 
-Each measured figure names the run that gave it. Runs are listed in
-`runs/index.rst`. R23 to R28 are recorded in `runs/closure-r23.rst`, R19 to R22 in `runs/closure-r19.rst`, R17 to
-R18 in `runs/closure-r18.rst`, R16 in `runs/closure-r16.rst`, R12 to R15 in
-`runs/closure-r12.rst`, R10, R10b and R11 in `runs/closure-r10.rst`, R9 and
-R9b in `runs/closure-r9.rst`, R7 and R8 in `runs/closure-r7.rst`, R6 and R6b
-in `runs/closure-r6.rst`, R5 in `runs/closure-r5.rst`. Figures from runs
-before R19 are of the RTL before the repairs and are given for comparison
-only.
+Each measured figure names the run that gave it. `runs/index.rst` lists
+every run and names its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R22, R27 |
-| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R22, R27 |
-| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R22, R27 |
-| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R22, R27 |
-| SRAM macros | 12 | 12 | R22, R27 |
-| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R22, R27 |
-| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R22, R27 |
-| Setup, func, SS / TT / FF | no negative slack | +26.0 / +271.3 / +349.9 ps; shift +5,568.7 ps at SS (R22: +26.0 at SS) | R27 |
-| Hold, func, SS / TT / FF | no negative slack | +25.0 / +16.8 / +10.1 ps, with 6 ps kept for a top level's flat timing (R22: +24.8 / +16.6 / +10.1; +0.3 at FF before the trunk stage's hold round) | R27 |
-| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.6 ps, pass (mean 313.3 ps; TT 258.4 and FF 209.5 ps; R22 345.7 ps, R11 372.6 ps) / 181.5 ps at SS | R27 |
-| Skew, core_clk / pma_clk | at most 80 ps | 59.1 ps, pass (286.5 to 345.6 ps; TT 44.9 and FF 36.1 ps; R22 58.6 ps, R11 78.5 ps) / 13.4 ps at SS | R27 |
-| Clock-pin slew at TT | at most 60 ps | 42.1 ps worst, pass (R5: 69.2 ps on 2 pins) | R27 |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32; R6 had 0.3202 ns on one pin) | R22, R27 |
-| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R22, R27 |
-| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R22, R27 |
-| Global-route overflow, router DRC | none | 0 (R19's route), 0 | R22, R27 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R22, R27 |
-| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R22, R27 |
-| Rule report | clean | clean: no clock-trunk segment off M5-M6 on the 184 trunk nets (R22 109 on 6 nets, R18 23 on 1 net, R14 to R17 2,482); padding and M7 tracks clean in the database and the LEF | R25, R27 |
-| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R22, R27 |
-| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R22, R27 |
-| Mutants | as the sign-off bars | pass (86.7%, control 80.0%; R18 86.7%, 85.0% on the RTL before the repairs) | R22, R27 |
-| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R22, R27 |
+| Throughput, full-length codewords | at most 347 core cycles each | 347 (`bench_codeword_cycles`); 347 with one lane and every word at its latest P4 cycle (`line_rate`, `make bench_cases`) | R29 |
+| Densest profile (L = 111) at its own line time | at most 339 cycles each | 339; 339 with one lane (`line_rate`) | R29 |
+| Solve, last update to last parity word | at most 40 core cycles | RTL assertion held in all bench runs | R29 |
+| Instances | about 48,000 | 44,109 placed cells (36,568 logic cells, the rest taps, tree, scan-tree and repair buffers; fill not counted) and 12 macros | R29 |
+| SRAM macros | 12 | 12 | R29 |
+| Utilization at the floorplan | 46% | 45.96% (49.5% placed) | R29 |
+| Die outline | 3:2 rectangle, frozen | 213.84 x 142.56 um die (30,485 um2), core 205.20 x 133.92 um | R29 |
+| Setup, func, SS / TT / FF | no negative slack | +26.0 / +271.3 / +349.9 ps; shift +5,568.7 ps at SS | R29 |
+| Hold, func, SS / TT / FF | no negative slack | +25.0 / +16.8 / +10.1 ps, with 6 ps kept for a top level's flat timing | R29 |
+| Insertion delay, core_clk / pma_clk | at most 350 ps | 345.6 ps, pass (mean 313.3 ps; TT 258.4 and FF 209.5 ps) / 181.5 ps at SS | R29 |
+| Skew, core_clk / pma_clk | at most 80 ps | 59.1 ps, pass (286.5 to 345.6 ps; TT 44.9 and FF 36.1 ps) / 13.4 ps at SS | R29 |
+| Clock-pin slew at TT | at most 60 ps | 42.1 ps worst, pass | R29 |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2925 ns at SS against 0.32) | R29 |
+| SLVT share | at most 28% | 1.06% (the clock gates and tree buffers are SLVT) | R29 |
+| Static IR drop | at most 2% per rail | VDD 1.10% (7.67 mV), VSS 1.01% (7.09 mV) | R29 |
+| Global-route overflow, router DRC | none | 0, 0 | R29 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | pass | R29 |
+| RTL against the final netlist | proved | pass, 7 of 7 items, with the registers that synthesis merges or copies listed (624 of 18,635 compare points rest on random cycles) | R29 |
+| Rule report | clean | clean: no clock-trunk segment off M5-M6 on the 184 trunk nets; padding and M7 tracks clean in the database and the LEF | R29 |
+| Scan shift, every chain | pass | pass (7 chains of 788 or 789, 1 of 90) | R29 |
+| Coverage | 90% of lines and branches | pass (100% of lines, 99.7% of branches) | R29 |
+| Mutants | as the sign-off bars | pass (86.7%, control 80.0%) | R29 |
+| Power on the workload | | 91.5 mW at TT (estimate: macros typical-only) | R29 |
 
 ## RTL freeze
 
@@ -91,18 +76,14 @@ synthesis, floorplan, the power grid (IR drop passes), scan, placement,
 routing, extraction, GDS, DRC and LVS, setup and hold at every corner,
 clock-pin and signal slew, core_clk's skew and insertion delay, 6 ps of
 hold at FF kept for a top level's flat timing, the RTL against the final
-netlist, the chip's clock-trunk rule (all in run R27), the hand-off views with their read-back, and the
+netlist, the chip's clock-trunk rule (all in run R29), the hand-off views with their read-back, and the
 project's scan shift, reset, Vt share and floorplan checks.
 
-core_clk's insertion delay missed from run R1 to run R11 (441 to 372.6 ps
-at SS) through six tree designs (`runs/closure-r10.rst`). It passes since
-the last repair stage, `eco_final`, makes the buffers above the latest
-sinks stronger on the routed parasitics: the tree builder had left BUFx8
-and BUFx12 on that path, and four of them as BUFx16f took the latest sink
-from 372.6 to 335.7 ps after routing and extraction, with setup at SS
-from +11.3 to +29.3 ps (run R14, `runs/closure-r12.rst`). The figure counts
-from the clock source, so it holds the 44.9 ps by which the specified
-BUFx2 driver brings the edge to the pin, and the 5% late derate.
+core_clk meets its insertion delay through the last repair stage,
+`eco_final`, which makes the buffers above the latest sinks stronger on the
+routed parasitics. The figure counts from the clock source, so it holds the
+44.9 ps by which the specified BUFx2 driver brings the edge to the pin, and
+the 5% late derate.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -140,15 +121,13 @@ Open, each in `signoff/pending` with its figure:
   core cycles; runs of the RTL measured 8 to 10 core edges after the first
   edge that follows the rise. The specification leaves the length free.
 
-## Release 1.0
+## Releases and views
 
-Release 1.0 (tag `v1.0`) hands the block over from run R5's database. The
-commits after 0633142 change only documents, run records and the pending
-list. What is signed off: nothing, as the block has no SIGNOFF PASS, and
-the release run's verdict is SIGNOFF FAIL (rtl, slack, clocks). What passes in
-R5 is listed above, and the open items are listed under "Closed and open".
-`make views` builds the views below into `build/views/`, and
-`doc/integration.rst` is their datasheet.
+Release 1.0 (tag `v1.0`) is the hand-off of run R5's database, from before
+the changes listed under "RTL freeze"; its sign-off verdict is SIGNOFF FAIL
+(rtl, slack, clocks). No later release is tagged. `make views` builds the
+views below into `build/views/` from the database that `make signoff`
+builds, and `doc/integration.rst` is their datasheet.
 
 | View | Files |
 |---|---|
